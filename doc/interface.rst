@@ -204,7 +204,8 @@ A video entry becomes urgent when it has waited in the queue for more than
 entry of any class becomes overdue after ``AGE_LIMIT`` units of 16 cycles. A
 timer with a resolution of 16 cycles measures the wait, so an entry turns
 urgent or overdue between 16T and 16T + 20 cycles after its queue write, for a
-setting of T. ``req_urgent`` is high while any entry of the port is urgent.
+setting of T. ``req_urgent`` is high while any entry of the port that may leave is urgent
+(a write whose data is not complete does not count).
 
 Request order within a port
 ---------------------------
@@ -219,7 +220,8 @@ An entry may leave unless it is a write whose data is not complete, or it is
 blocked by an older entry of the same port to the same line. Writes can fill at
 most ``CQ_DEPTH`` minus 8 entries, so reads always find room. A row is open in
 a bank from the grant of a request to that row until a grant to another row of
-the bank, counting every port's grants.
+the bank, counting every port's grants. A port whose clock is stopped misses
+the grants of that time, which costs it row hits and never order.
 
 Requests of different ports have no order. Two writes to one line from two
 ports reach the DRAM controller in grant order, which the arbiter decides. A
@@ -328,28 +330,27 @@ finished, and the held status registers are valid once it reads 0. The bits of
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-============ ========== ======= ========= ========================================
-address      name       bits    reset     use
-============ ========== ======= ========= ========================================
-0x00         PORT_ENABLE   7:0  0xff      bit n enables port n
-0x01         THROTTLE_ENABLE 7:0 0x00     bit n throttles port n's class 2
-0x02         THRESHOLD  6:0     16        read threshold on ``dram_free_rd``
-\            \          14:8    16        write threshold on ``dram_free_wr``
-0x03         IDLE_GATE  15:0    0         idle cycles before a port's clock is
-                                          stopped, 0 never
-0x04         CONTROL    0       0         update
-\            \          1       0         start MBIST with this update
-0x05         STATUS     0       0         handshake in progress (live)
-\            \          1       0         MBIST running (held)
-\            \          2       0         MBIST done (held)
-\            \          3       0         last start refused (held)
-\            \          4       0         some macro failed (held)
-0x06         PORT_STATUS 7:0    0         port idle flags (held)
-\            \          15:8    0         port clock running (held)
-0x07         MBIST_CYCLES 15:0  0         core cycles of the last march (held)
-0x40 to 0x7f SLOT       3       0         slot valid
-\            \          2:0     0         reserved port
-============ ========== ======= ========= ========================================
+============ =============== ===== ===== ======================================================
+address      name            bits  reset use
+============ =============== ===== ===== ======================================================
+0x00         PORT_ENABLE     7:0   0xff  bit n enables port n
+0x01         THROTTLE_ENABLE 7:0   0x00  bit n throttles port n's class 2
+0x02         THRESHOLD       6:0   16    read threshold on ``dram_free_rd``
+\            \               14:8  16    write threshold on ``dram_free_wr``
+0x03         IDLE_GATE       15:0  0     idle cycles before a port's clock is stopped, 0 never
+0x04         CONTROL         0     0     update
+\            \               1     0     start MBIST with this update
+0x05         STATUS          0     0     handshake in progress (live)
+\            \               1     0     MBIST running (held)
+\            \               2     0     MBIST done (held)
+\            \               3     0     last start refused (held)
+\            \               4     0     some macro failed (held)
+0x06         PORT_STATUS     7:0   0     port idle flags (held)
+\            \               15:8  0     port clock running (held)
+0x07         MBIST_CYCLES    15:0  0     core cycles of the last march (held)
+0x40 to 0x7f SLOT            3     0     slot valid
+\            \               2:0   0     reserved port
+============ =============== ===== ===== ======================================================
 
 Partition registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
