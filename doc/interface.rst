@@ -153,6 +153,7 @@ port_enable     in    1      from the top's ``PORT_ENABLE`` register
 sleep_req       in    1      the top asks to stop this partition's clock
 sleep_ack       out   1      readies are low and the partition may stop
 port_idle       out   1      no transfer, request or data held
+bist_fail       out   1      some macro of this partition failed the march
 clk_req         out   1      ``ring_clk``, the ring node needs ``clk``
 ring_in_valid   in    1      ``ring_clk``
 ring_in_data    in    16     ``ring_clk``
@@ -302,7 +303,11 @@ bits      header word
 7:0       register address
 ========= ======================================================================
 
-A write loads the data word into the addressed register. A read replaces the
+The eight partitions are identical hardened copies, so each counts the node
+field down by one as the frame passes, and a partition takes a frame whose
+field reads 1 on arrival. The last top register adds the eight back, so a frame
+leaves with the node field it entered with. A write loads the data word into
+the addressed register. A read replaces the
 data word with the register's value. The frame leaves on ``ring_out_*`` with
 the acknowledge bit set, or clear if no node took it. Registers outside the
 maps below read as zero and ignore writes. A ring reset returns every register
@@ -399,7 +404,9 @@ Memory BIST
 -----------
 
 Writing ``CONTROL = 3`` to the top starts the march test with the update. It
-starts only if, after the update, every port is disabled and idle. Otherwise
+starts only if every port was already disabled by an earlier update and is
+idle. A port disabled by the same update could still take a transfer in the
+cycles before its readies drop, which the test would then destroy. Otherwise
 the start is refused, ``STATUS[3]`` is set and nothing else changes. The test
 runs March C- with a solid and a checkerboard background on all 48 macros at
 once, then sets ``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the

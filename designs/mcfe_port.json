@@ -1,0 +1,80 @@
+{
+  "top": "mcfe_port",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/port/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mcfe_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "model/mcfe_model_pkg.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_port0",
+    "seconds": 60,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=backpressure",
+      "+test=ordering",
+      "+test=disable",
+      "+test=qos",
+      "+test=deadlock",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mcfe_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mcfe_port/config.mk",
+    "sdc": [
+      "constraints/mcfe_port.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "In-depth Understanding of QoS Systems in SoC Chips",
+      "Isolation QoS Setups to Control Memory Contention on MPSoCs",
+      "Runtime QoS Support for MPSoC"
+    ]
+  }
+}

@@ -1,0 +1,123 @@
+// Root clock gate control of one partition: disable and idle gating through the
+// sleep handshake, and wake.
+//
+//   OPEN     gate open, sleep_req low, the port is eligible in the arbiter.
+//            Goes to REQUEST when the port is idle, no wake cause is present
+//            and either port_enable is low or IDLE_GATE is not 0 and port_idle
+//            has been high for IDLE_GATE cycles.
+//   REQUEST  sleep_req high (the port is masked in the arbiter). sleep_ack
+//            closes the gate (STOPPED); a wake cause, or the port turning busy,
+//            aborts to RELEASE.
+//   STOPPED  gate closed, sleep_req high. A wake cause opens the gate (RESTART).
+//   RESTART  gate open, sleep_req still high for this one cycle.
+//   RELEASE  sleep_req low; back to OPEN once sleep_ack has been seen low at
+//            least RELEASE_WAIT cycles after sleep_req fell, which covers the
+//            round trip through the partition's input and ack registers.
+//
+// Wake causes: awvalid, wvalid or arvalid of the port at the top pins
+// (registered), clk_req (synchronized), port_enable rising, and force_open
+// (core configuration not loaded since reset, or MBIST running). The core
+// reset puts the FSM in OPEN with the gate open.
+module mcfe_top_gate_fsm (
+  input  logic        clk,
+  input  logic        rst_n,          // synchronous core reset
+  input  logic        test_mode,
+  input  logic        force_open,     // register
+  input  logic        port_enable,    // shadow
+  input  logic        enable_rise,    // register: port_enable has risen
+  input  logic        port_idle,      // input register
+  input  logic        sleep_ack,      // input register
+  input  logic        activity,       // registered awvalid | wvalid | arvalid
+  input  logic        clk_req,        // synchronized
+  input  logic [15:0] idle_gate,      // shadow, 0 never
+  input  logic        shadow_changed, // register: the shadows were loaded last cycle
+  output logic        gate_enable,    // register, to the root clock gate
+  output logic        sleep_req,      // register, to the partition
+  output logic        eligible        // register: clock running, no handshake
+);
+
+  typedef enum logic [2:0] {
+    OPEN    = 3'd0,
+    REQUEST = 3'd1,
+    STOPPED = 3'd2,
+    RESTART = 3'd3,
+    RELEASE = 3'd4
+  } state_t;
+
+  localparam logic [1:0] RELEASE_WAIT = 2'd3;
+
+  state_t      state;
+  state_t      state_next;
+  logic [1:0]  release_count;
+  logic        wake;
+  logic        idle_expired;
+  logic        sleep;
+
+  // IDLE COUNTER: counts down from IDLE_GATE - 1 while the port is idle in
+  // OPEN; reloaded otherwise and after every shadow load. Its clock runs only
+  // while it counts or must reload.
+  logic        counter_clock;
+  logic        counter_enable;
+  logic        counting;
+  logic        counted_q;     // the counter has moved away from its reload value
+  logic [15:0] idle_count;
+  logic        idle_gate_on;
+
+  assign idle_gate_on   = idle_gate != 16'd0;
+  assign counting       = (state == OPEN) & port_idle & idle_gate_on;
+  assign counter_enable = ~rst_n | shadow_changed | counting | counted_q;
+
+  mcfe_clock_gate u_counter_clock_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (test_mode),
+    .gated_clk   (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock) begin
+    if (!rst_n || !counting || shadow_changed) begin
+      idle_count <= idle_gate - 16'd1;
+      counted_q  <= 1'b0;
+    end else if (idle_count != 16'd0) begin
+      idle_count <= idle_count - 16'd1;
+      counted_q  <= 1'b1;
+    end
+  end
+
+  assign idle_expired = counting & (idle_count == 16'd0);
+
+  // STATE
+  assign wake  = activity | clk_req | enable_rise | force_open;
+  assign sleep = port_idle & ~wake & ((~port_enable) | idle_expired);
+
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      OPEN:    if (sleep) state_next = REQUEST;
+      REQUEST: if (wake || !port_idle) state_next = RELEASE;
+               else if (sleep_ack) state_next = STOPPED;
+      STOPPED: if (wake) state_next = RESTART;
+      RESTART: state_next = RELEASE;
+      RELEASE: if (release_count == RELEASE_WAIT && !sleep_ack) state_next = OPEN;
+      default: state_next = OPEN;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= OPEN;
+      release_count <= '0;
+      gate_enable   <= 1'b1;
+      sleep_req     <= 1'b0;
+      eligible      <= 1'b1;
+    end else begin
+      state         <= state_next;
+      release_count <= (state == RELEASE && release_count != RELEASE_WAIT) ? release_count + 2'd1
+                     : (state == RELEASE) ? release_count : 2'd0;
+      gate_enable   <= state_next != STOPPED;
+      sleep_req     <= state_next == REQUEST || state_next == STOPPED || state_next == RESTART;
+      eligible      <= state_next == OPEN;
+    end
+  end
+
+endmodule

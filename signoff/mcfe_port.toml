@@ -1,0 +1,73 @@
+include = "signoff/mcfe_port.limits.toml"
+design = "designs/mcfe_port.json"
+
+[files]
+synth = "build/mcfe_port/synth/mcfe_port.v"
+odb = "build/mcfe_port/final/mcfe_port.odb"
+gds = "build/mcfe_port/final/mcfe_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcfe_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcfe_port.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mcfe_port.sdc"]
+
+# PORT BUDGETS
+# Spine-side inputs arrive by 60% of the period and outputs leave by 25% of it,
+# so the top keeps 15% for the wire across the spine at the far partition.
+[[timing.port]]
+name = ["req_*", "gnt_*", "wd_*", "rd_*", "orow_*", "bist_*", "port_enable", "sleep_*", "port_idle", "rst_n"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 75.0]
+
+# AXI inputs come from the top's pins through one port buffer, taken as 50 ps
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.675]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = ["ring_*", "clk_req", "scan_*", "test_mode"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/lib/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+[power]
+workload = "test=workload"

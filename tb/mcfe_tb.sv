@@ -1,0 +1,1483 @@
+`timescale 1ns/1ps
+
+`define MCFE_AXI_PORT(n) \
+  .axi``n``_awid(awid[n]), .axi``n``_awaddr(awaddr[n]), .axi``n``_awlen(awlen[n]), .axi``n``_awsize(awsize[n]), \
+  .axi``n``_awburst(awburst[n]), .axi``n``_awvalid(awvalid[n]), .axi``n``_awready(awready[n]), \
+  .axi``n``_wdata(wdata[n]), .axi``n``_wstrb(wstrb[n]), .axi``n``_wlast(wlast[n]), .axi``n``_wvalid(wvalid[n]), \
+  .axi``n``_wready(wready[n]), .axi``n``_bid(bid[n]), .axi``n``_bresp(bresp[n]), .axi``n``_bvalid(bvalid[n]), \
+  .axi``n``_bready(bready[n]), .axi``n``_arid(arid[n]), .axi``n``_araddr(araddr[n]), .axi``n``_arlen(arlen[n]), \
+  .axi``n``_arsize(arsize[n]), .axi``n``_arburst(arburst[n]), .axi``n``_arvalid(arvalid[n]), \
+  .axi``n``_arready(arready[n]), .axi``n``_rid(rid[n]), .axi``n``_rdata(rdata[n]), .axi``n``_rresp(rresp[n]), \
+  .axi``n``_rlast(rlast[n]), .axi``n``_rvalid(rvalid[n]), .axi``n``_rready(rready[n])
+
+module mcfe_tb;
+
+  import mcfe_model_pkg::*;
+
+  // REGISTER MAP
+  localparam int TOP = 0;
+  localparam bit [7:0] PORT_ENABLE = 8'h00;
+  localparam bit [7:0] THROTTLE_ENABLE = 8'h01;
+  localparam bit [7:0] THRESHOLD = 8'h02;
+  localparam bit [7:0] IDLE_GATE = 8'h03;
+  localparam bit [7:0] TOP_CONTROL = 8'h04;
+  localparam bit [7:0] TOP_STATUS = 8'h05;
+  localparam bit [7:0] PORT_STATUS = 8'h06;
+  localparam bit [7:0] MBIST_CYCLES = 8'h07;
+  localparam bit [7:0] SLOT = 8'h40;
+  localparam bit [7:0] PORT_TYPE = 8'h00;
+  localparam bit [7:0] READ_TIMEOUT = 8'h01;
+  localparam bit [7:0] WRITE_TIMEOUT = 8'h02;
+  localparam bit [7:0] AGE_LIMIT = 8'h03;
+  localparam bit [7:0] CREDIT_PERIOD = 8'h04;
+  localparam bit [7:0] CREDIT_MAX = 8'h05;
+  localparam bit [7:0] NODE_CONTROL = 8'h06;
+  localparam bit [7:0] NODE_STATUS = 8'h07;
+  localparam bit [7:0] BIST_FAIL = 8'h08;
+  localparam bit [1:0] RING_WRITE = 2'd1;
+  localparam bit [1:0] RING_READ = 2'd2;
+
+  // Beats in March C- with two backgrounds over the 128 words of the largest macro
+  localparam int MARCH_MINIMUM = 10 * 128 * 2;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.25;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #5.0 ring_clk = ~ring_clk;
+
+  // AXI PORTS
+  logic [5:0]   awid [PORTS];
+  logic [31:0]  awaddr [PORTS];
+  logic [7:0]   awlen [PORTS];
+  logic [2:0]   awsize [PORTS];
+  logic [1:0]   awburst [PORTS];
+  logic         awvalid [PORTS];
+  logic         awready [PORTS];
+  logic [127:0] wdata [PORTS];
+  logic [15:0]  wstrb [PORTS];
+  logic         wlast [PORTS];
+  logic         wvalid [PORTS];
+  logic         wready [PORTS];
+  logic [5:0]   bid [PORTS];
+  logic [1:0]   bresp [PORTS];
+  logic         bvalid [PORTS];
+  logic         bready [PORTS];
+  logic [5:0]   arid [PORTS];
+  logic [31:0]  araddr [PORTS];
+  logic [7:0]   arlen [PORTS];
+  logic [2:0]   arsize [PORTS];
+  logic [1:0]   arburst [PORTS];
+  logic         arvalid [PORTS];
+  logic         arready [PORTS];
+  logic [5:0]   rid [PORTS];
+  logic [127:0] rdata [PORTS];
+  logic [1:0]   rresp [PORTS];
+  logic         rlast [PORTS];
+  logic         rvalid [PORTS];
+  logic         rready [PORTS];
+
+  // DRAM CONTROLLER
+  logic         dram_cmd_valid;
+  logic         dram_cmd_ready;
+  logic         dram_cmd_write;
+  logic [3:0]   dram_cmd_bank;
+  logic [16:0]  dram_cmd_row;
+  logic [4:0]   dram_cmd_col;
+  logic [1:0]   dram_cmd_class;
+  logic         dram_cmd_urgent;
+  logic [7:0]   dram_cmd_tag;
+  logic         dram_wd_valid;
+  logic         dram_wd_ready;
+  logic [127:0] dram_wd_data;
+  logic [15:0]  dram_wd_mask;
+  logic         dram_wd_last;
+  logic         dram_rd_valid;
+  logic         dram_rd_ready;
+  logic [127:0] dram_rd_data;
+  logic [7:0]   dram_rd_tag;
+  logic         dram_rd_last;
+  logic [6:0]   dram_free_rd;
+  logic [6:0]   dram_free_wr;
+
+  // RING AND SCAN
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic [144:0] scan_out;
+
+  mcfe_top dut (
+    `MCFE_AXI_PORT(0),
+    `MCFE_AXI_PORT(1),
+    `MCFE_AXI_PORT(2),
+    `MCFE_AXI_PORT(3),
+    `MCFE_AXI_PORT(4),
+    `MCFE_AXI_PORT(5),
+    `MCFE_AXI_PORT(6),
+    `MCFE_AXI_PORT(7),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .dram_cmd_valid  (dram_cmd_valid),
+    .dram_cmd_ready  (dram_cmd_ready),
+    .dram_cmd_write  (dram_cmd_write),
+    .dram_cmd_bank   (dram_cmd_bank),
+    .dram_cmd_row    (dram_cmd_row),
+    .dram_cmd_col    (dram_cmd_col),
+    .dram_cmd_class  (dram_cmd_class),
+    .dram_cmd_urgent (dram_cmd_urgent),
+    .dram_cmd_tag    (dram_cmd_tag),
+    .dram_wd_valid   (dram_wd_valid),
+    .dram_wd_ready   (dram_wd_ready),
+    .dram_wd_data    (dram_wd_data),
+    .dram_wd_mask    (dram_wd_mask),
+    .dram_wd_last    (dram_wd_last),
+    .dram_rd_valid   (dram_rd_valid),
+    .dram_rd_ready   (dram_rd_ready),
+    .dram_rd_data    (dram_rd_data),
+    .dram_rd_tag     (dram_rd_tag),
+    .dram_rd_last    (dram_rd_last),
+    .dram_free_rd    (dram_free_rd),
+    .dram_free_wr    (dram_free_wr),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (145'd0),
+    .scan_out        (scan_out)
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_master
+    mcfe_axi_master #(.PORT(port)) u_master (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .awid    (awid[port]),
+      .awaddr  (awaddr[port]),
+      .awlen   (awlen[port]),
+      .awsize  (awsize[port]),
+      .awburst (awburst[port]),
+      .awvalid (awvalid[port]),
+      .awready (awready[port]),
+      .wdata   (wdata[port]),
+      .wstrb   (wstrb[port]),
+      .wlast   (wlast[port]),
+      .wvalid  (wvalid[port]),
+      .wready  (wready[port]),
+      .bid     (bid[port]),
+      .bresp   (bresp[port]),
+      .bvalid  (bvalid[port]),
+      .bready  (bready[port]),
+      .arid    (arid[port]),
+      .araddr  (araddr[port]),
+      .arlen   (arlen[port]),
+      .arsize  (arsize[port]),
+      .arburst (arburst[port]),
+      .arvalid (arvalid[port]),
+      .arready (arready[port]),
+      .rid     (rid[port]),
+      .rdata   (rdata[port]),
+      .rresp   (rresp[port]),
+      .rlast   (rlast[port]),
+      .rvalid  (rvalid[port]),
+      .rready  (rready[port])
+    );
+  end
+
+  mcfe_dram_model u_dram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cmd_valid  (dram_cmd_valid),
+    .cmd_ready  (dram_cmd_ready),
+    .cmd_write  (dram_cmd_write),
+    .cmd_bank   (dram_cmd_bank),
+    .cmd_row    (dram_cmd_row),
+    .cmd_col    (dram_cmd_col),
+    .cmd_class  (dram_cmd_class),
+    .cmd_urgent (dram_cmd_urgent),
+    .cmd_tag    (dram_cmd_tag),
+    .wd_valid   (dram_wd_valid),
+    .wd_ready   (dram_wd_ready),
+    .wd_data    (dram_wd_data),
+    .wd_mask    (dram_wd_mask),
+    .wd_last    (dram_wd_last),
+    .rd_valid   (dram_rd_valid),
+    .rd_ready   (dram_rd_ready),
+    .rd_data    (dram_rd_data),
+    .rd_tag     (dram_rd_tag),
+    .rd_last    (dram_rd_last),
+    .free_rd    (dram_free_rd),
+    .free_wr    (dram_free_wr)
+  );
+
+  mcfe_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // RUN STATE
+  string     test_name = "workload";
+  int        seed = 1;
+  longint    watchdog_cycles = 60000;
+  longint    fail_at = 0;
+  Random     stimulus;
+  bit [15:0] ring_value [9][256];   // what the ring registers hold
+  bit [15:0] core_value [9][256];   // what the core's shadow copies hold
+  bit        feeding = 1'b0;
+  int        feed_depth = 4;
+  int        feed_write_percent = 50;
+  bit        feed_narrow = 1'b0;
+  bit [7:0]  feed_ports = 8'hff;
+  int        feed_rows = 64;
+  int        feed_row_base = 256;
+  bit [15:0] feed_banks = 16'hffff;
+  int        feed_ids = 4;
+  longint    commands_accepted = 0;
+  longint    reset_end_cycle = 0;
+
+  typedef struct {
+    bit [1:0]  operation;
+    int        node;
+    bit [7:0]  address;
+    bit [15:0] data;
+  } access_t;
+
+  access_t   batch[$];
+  bit [15:0] batch_results[$];
+
+  // MONITOR
+  logic         cmd_held = 1'b0;
+  logic [36:0]  cmd_held_fields = '0;
+  logic         cmd_was_valid = 1'b0;
+  logic         cmd_was_taken = 1'b0;
+  longint       cmd_valid_start = 0;
+  logic         wd_held = 1'b0;
+  logic [144:0] wd_held_fields = '0;
+  int           reset_low_cycles = 0;
+  int           reset_high_cycles = 0;
+
+  always @(negedge clk) begin
+    if (board != null) board.cycle++;
+  end
+
+  always @(posedge clk) begin
+    if (board != null) begin
+      if (rst_n) begin
+        reset_high_cycles++;
+        reset_low_cycles = 0;
+
+        // DRAM COMMANDS
+        if (cmd_held && (!dram_cmd_valid || cmd_held_fields != {dram_cmd_write, dram_cmd_bank, dram_cmd_row,
+                                                                dram_cmd_col, dram_cmd_class, dram_cmd_tag}))
+          board.fail("dram_cmd_* changed while valid and not ready");
+        if (dram_cmd_valid && (!cmd_was_valid || cmd_was_taken)) cmd_valid_start = board.cycle;
+        if (dram_cmd_valid && dram_cmd_ready) begin
+          board.dram_command(dram_cmd_write, dram_cmd_bank, dram_cmd_row, dram_cmd_col, dram_cmd_class,
+                             dram_cmd_tag, cmd_valid_start);
+          commands_accepted++;
+        end
+        cmd_held = dram_cmd_valid && !dram_cmd_ready;
+        cmd_held_fields = {dram_cmd_write, dram_cmd_bank, dram_cmd_row, dram_cmd_col, dram_cmd_class, dram_cmd_tag};
+        cmd_was_valid = dram_cmd_valid;
+        cmd_was_taken = dram_cmd_valid && dram_cmd_ready;
+
+        // DRAM WRITE DATA
+        if (wd_held && (!dram_wd_valid || wd_held_fields != {dram_wd_data, dram_wd_mask, dram_wd_last}))
+          board.fail("dram_wd_* changed while valid and not ready");
+        if (dram_wd_valid && dram_wd_ready) board.dram_write_beat(dram_wd_data, dram_wd_mask, dram_wd_last);
+        wd_held = dram_wd_valid && !dram_wd_ready;
+        wd_held_fields = {dram_wd_data, dram_wd_mask, dram_wd_last};
+
+        // READ DATA READY
+        if (reset_high_cycles > 64 && !dram_rd_ready) board.fail("dram_rd_ready low outside core reset");
+      end else begin
+        reset_high_cycles = 0;
+        reset_low_cycles++;
+        cmd_held = 1'b0;
+        wd_held = 1'b0;
+        cmd_was_valid = 1'b0;
+        cmd_was_taken = 1'b0;
+
+        // OUTPUTS IN CORE RESET
+        // The pins are synchronized and registered on the way in, so the first cycles of a reset are not judged.
+        if (reset_low_cycles > 8) begin
+          if (dram_cmd_valid || dram_wd_valid) board.fail("dram_cmd_valid or dram_wd_valid high in core reset");
+          for (int port = 0; port < PORTS; port++) begin
+            if (awready[port] || arready[port] || wready[port] || rvalid[port] || bvalid[port])
+              board.fail($sformatf("port %0d has a ready or valid high in core reset", port));
+          end
+        end
+      end
+
+      // END OF RUN ON ERROR
+      if (board.errors > 0 && fail_at == 0) fail_at = board.cycle;
+      if (fail_at != 0 && board.cycle > fail_at + 200) finish_run(1'b0);
+      if (board.cycle > watchdog_cycles) begin
+        board.fail($sformatf("watchdog: run '%s' still going after %0d cycles", test_name, watchdog_cycles));
+        finish_run(1'b0);
+      end
+    end
+  end
+
+  // FEEDER
+  always @(posedge clk) begin
+    if (feeding && rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (feed_ports[port] && masters[port].queued() < feed_depth) void'(random_burst(port));
+      end
+    end
+  end
+
+  // REGISTERS
+
+  function automatic bit [15:0] register_mask(int node, bit [7:0] address);
+    if (node == TOP) begin
+      if (address >= SLOT && address < SLOT + 64) return 16'h000f;
+      case (address)
+        PORT_ENABLE, THROTTLE_ENABLE, PORT_STATUS: return (address == PORT_STATUS) ? 16'hffff : 16'h00ff;
+        THRESHOLD: return 16'h7f7f;
+        IDLE_GATE, MBIST_CYCLES: return 16'hffff;
+        TOP_CONTROL: return 16'h0003;
+        TOP_STATUS: return 16'h001f;
+        default: return 16'h0000;
+      endcase
+    end
+    case (address)
+      PORT_TYPE: return 16'h0003;
+      READ_TIMEOUT, WRITE_TIMEOUT, AGE_LIMIT: return 16'h00ff;
+      CREDIT_PERIOD: return 16'h0fff;
+      CREDIT_MAX: return 16'h000f;
+      NODE_CONTROL: return 16'h0001;
+      NODE_STATUS: return 16'h0003;
+      BIST_FAIL: return 16'h003f;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic bit configuration(int node, bit [7:0] address);
+    if (node == TOP) return address <= IDLE_GATE || (address >= SLOT && address < SLOT + 64);
+    return address <= CREDIT_MAX;
+  endfunction
+
+  function automatic bit [15:0] reset_value(int node, bit [7:0] address);
+    if (node == TOP) begin
+      case (address)
+        PORT_ENABLE: return 16'h00ff;
+        THRESHOLD: return 16'h1010;
+        default: return 16'h0000;
+      endcase
+    end
+    case (address)
+      PORT_TYPE: return 16'd2;
+      READ_TIMEOUT, WRITE_TIMEOUT: return 16'd16;
+      AGE_LIMIT: return 16'd64;
+      CREDIT_PERIOD: return 16'd32;
+      CREDIT_MAX: return 16'd8;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic void ring_defaults();
+    for (int node = 0; node < 9; node++)
+      for (int address = 0; address < 256; address++)
+        ring_value[node][address] = reset_value(node, 8'(address));
+  endfunction
+
+  function automatic void shadows_from_ring(int node);
+    for (int address = 0; address < 256; address++)
+      if (configuration(node, 8'(address))) core_value[node][address] = ring_value[node][address];
+    if (node > 0) board.port_type[node - 1] = int'(core_value[node][PORT_TYPE]);
+  endfunction
+
+  task automatic ring_access(input bit [1:0] operation, input int node, input bit [7:0] address,
+                             input bit [15:0] data, output bit [15:0] result);
+    batch.delete();
+    batch.push_back('{operation, node, address, data});
+    ring_flush();
+    result = batch_results[0];
+  endtask
+
+  task automatic ring_write(input int node, input bit [7:0] address, input bit [15:0] data);
+    bit [15:0] result;
+    ring_access(RING_WRITE, node, address, data, result);
+  endtask
+
+  task automatic ring_read(input int node, input bit [7:0] address, output bit [15:0] data);
+    ring_access(RING_READ, node, address, 16'd0, data);
+  endtask
+
+  // The frames of a batch travel the ring back to back.
+  task automatic ring_flush();
+    int tickets[$];
+    batch_results.delete();
+    foreach (batch[index]) begin
+      int ticket;
+      u_ring.post(batch[index].operation, batch[index].node, batch[index].address, batch[index].data, ticket);
+      tickets.push_back(ticket);
+    end
+    foreach (tickets[index]) begin
+      bit [15:0] result;
+      bit acknowledged;
+      bit lost;
+      u_ring.collect(tickets[index], result, acknowledged, lost);
+      if (lost)
+        board.fail($sformatf("ring frame to node %0d register %h was lost", batch[index].node, batch[index].address));
+      else if (!acknowledged)
+        board.fail($sformatf("ring frame to node %0d register %h came back unacknowledged", batch[index].node,
+                             batch[index].address));
+      if (batch[index].operation == RING_WRITE && configuration(batch[index].node, batch[index].address))
+        ring_value[batch[index].node][batch[index].address] =
+          batch[index].data & register_mask(batch[index].node, batch[index].address);
+      batch_results.push_back(result);
+    end
+    batch.delete();
+  endtask
+
+  function automatic void queue_write(int node, bit [7:0] address, bit [15:0] data);
+    batch.push_back('{RING_WRITE, node, address, data});
+  endfunction
+
+  function automatic void queue_read(int node, bit [7:0] address);
+    batch.push_back('{RING_READ, node, address, 16'd0});
+  endfunction
+
+  task automatic expect_register(input int node, input bit [7:0] address, input bit [15:0] expected, input string why);
+    bit [15:0] value;
+    ring_read(node, address, value);
+    if (value != expected)
+      board.fail($sformatf("%s: node %0d register %h reads %h, expected %h", why, node, address, value, expected));
+  endtask
+
+  // Starts the update handshake of each node and waits for their STATUS[0] to clear.
+  task automatic update_nodes(input int nodes[$], input bit [15:0] control = 16'd1);
+    int waiting[$];
+    int polls;
+    foreach (nodes[index]) queue_write(nodes[index], (nodes[index] == TOP) ? TOP_CONTROL : NODE_CONTROL, control);
+    ring_flush();
+    waiting = nodes;
+    polls = 0;
+    while (waiting.size() > 0 && polls < 40) begin
+      int still[$];
+      foreach (waiting[index]) queue_read(waiting[index], (waiting[index] == TOP) ? TOP_STATUS : NODE_STATUS);
+      ring_flush();
+      foreach (waiting[index]) if (batch_results[index][0]) still.push_back(waiting[index]);
+      waiting = still;
+      polls++;
+    end
+    foreach (waiting[index]) board.fail($sformatf("update of node %0d did not finish", waiting[index]));
+    foreach (nodes[index]) shadows_from_ring(nodes[index]);
+  endtask
+
+  task automatic update(input int node, input bit [15:0] control = 16'd1);
+    int nodes[$];
+    nodes.push_back(node);
+    update_nodes(nodes, control);
+  endtask
+
+  // After a core reset every node runs its own handshake, and writes are ignored until it ends.
+  task automatic wait_handshakes();
+    int waiting[$];
+    int polls;
+    waiting = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    polls = 0;
+    while (waiting.size() > 0 && polls < 40) begin
+      int still[$];
+      foreach (waiting[index]) queue_read(waiting[index], (waiting[index] == TOP) ? TOP_STATUS : NODE_STATUS);
+      ring_flush();
+      foreach (waiting[index]) if (batch_results[index][0]) still.push_back(waiting[index]);
+      waiting = still;
+      polls++;
+    end
+    foreach (waiting[index]) board.fail($sformatf("handshake of node %0d still running after core reset", waiting[index]));
+  endtask
+
+  task automatic read_status(input int node, output bit [15:0] status);
+    update(node);
+    ring_read(node, (node == TOP) ? TOP_STATUS : NODE_STATUS, status);
+  endtask
+
+  // WAITING
+
+  task automatic step(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic bit quiet(bit [7:0] ports);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port] && (masters[port].queued() != 0 || board.outstanding[port] != 0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet(input int limit, input string what, input bit [7:0] ports = 8'hff);
+    int waited;
+    waited = 0;
+    while (!quiet(ports) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet(ports)) begin
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port] && (masters[port].queued() != 0 || board.outstanding[port] != 0))
+          $display("port %0d: %0d bursts queued, %0d unanswered", port, masters[port].queued(), board.outstanding[port]);
+      board.fail($sformatf("%s: traffic not finished after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_done(input Burst burst, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!burst.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!burst.done)
+      board.fail($sformatf("%s: %s %s and not answered after %0d cycles", what, burst.describe(),
+                           burst.accepted ? $sformatf("taken at cycle %0d", burst.accept_cycle) : "not taken", limit));
+  endtask
+
+  task automatic wait_ready(input bit [7:0] ports, input int limit);
+    int waited;
+    bit ready;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      ready = 1'b1;
+      for (int port = 0; port < PORTS; port++) if (ports[port] && !arready[port]) ready = 1'b0;
+    end while (!ready && waited < limit);
+    if (!ready) board.fail($sformatf("ports %b not ready %0d cycles after reset", ports, limit));
+  endtask
+
+  // Polls PORT_STATUS until it shows the wanted idle flags and running clocks.
+  task automatic wait_port_status(input bit [15:0] wanted, input bit [15:0] care, input string what);
+    bit [15:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      update(TOP);
+      ring_read(TOP, PORT_STATUS, status);
+      polls++;
+    end while ((status & care) != (wanted & care) && polls < 20);
+    if ((status & care) != (wanted & care))
+      board.fail($sformatf("%s: PORT_STATUS %h, expected %h under mask %h", what, status, wanted, care));
+  endtask
+
+  // BURSTS
+
+  function automatic bit [31:0] at(int row, int bank, int column);
+    return line_address(17'(row), 4'(bank), 5'(column));
+  endfunction
+
+  function automatic Burst read(int port, bit [5:0] id, bit [31:0] address, int length = 4, int size = 4,
+                                bit [1:0] kind = 2'd1);
+    Burst burst;
+    burst = new(port, 1'b0, id, address, length, size, kind);
+    masters[port].ar_queue.push_back(burst);
+    return burst;
+  endfunction
+
+  function automatic Burst write(int port, bit [5:0] id, bit [31:0] address, int length = 4, int size = 4,
+                                 bit [1:0] kind = 2'd1, int sparse_percent = 0);
+    Burst burst;
+    burst = new(port, 1'b1, id, address, length, size, kind);
+    burst.fill(masters[port].random, sparse_percent);
+    masters[port].aw_queue.push_back(burst);
+    return burst;
+  endfunction
+
+  // A WRAP longer than a line starts on a line boundary, and no burst crosses 4 KB.
+  function automatic Burst shaped(int port, bit write_burst, bit [5:0] id, bit [31:0] line_base, bit narrow);
+    int size;
+    int length;
+    int choice;
+    bit [1:0] kind;
+    bit [31:0] address;
+    Burst burst;
+    choice = stimulus.range(0, 19);
+    if (!narrow) begin
+      size = 4;
+      kind = 2'd1;
+      length = (choice < 10) ? 4 : (choice < 14) ? 8 : (choice < 16) ? 16 : (choice < 18) ? 1 : 2;
+      address = line_base;
+    end else if (choice < 5) begin
+      int window;
+      kind = 2'd2;
+      size = stimulus.range(0, 4);
+      length = 2 << stimulus.range(0, 3);
+      window = length << size;
+      if (window > 64) address = (line_base & ~32'(window - 1)) + 32'(64 * stimulus.range(0, window / 64 - 1));
+      else address = line_base + (32'(stimulus.range(0, 63)) & ~32'(window - 1)) + (32'(stimulus.range(0, 63)) & 32'(window - 1) & ~32'((1 << size) - 1));
+    end else begin
+      bit [31:0] limit;
+      bit [31:0] aligned;
+      kind = (choice < 16) ? 2'd1 : (choice < 18) ? 2'd0 : 2'd3;
+      size = stimulus.range(0, 4);
+      length = stimulus.range(1, (choice < 12) ? 8 : 48);
+      address = line_base + 32'(stimulus.range(0, 63));
+      aligned = address & ~32'((1 << size) - 1);
+      limit = (address | 32'hfff) + 1;
+      if (aligned + 32'(length << size) > limit) length = int'((limit - aligned) >> size);
+    end
+    burst = new(port, write_burst, id, address, length, size, kind);
+    if (write_burst) burst.fill(masters[port].random, narrow ? 30 : 10);
+    return burst;
+  endfunction
+
+  function automatic bit [31:0] random_line();
+    int bank;
+    do bank = stimulus.range(0, 15); while (!feed_banks[bank]);
+    return at(feed_row_base + stimulus.range(0, feed_rows - 1), bank, stimulus.range(0, 31));
+  endfunction
+
+  function automatic Burst random_burst(int port);
+    Burst burst;
+    bit write_burst;
+    write_burst = stimulus.percent(feed_write_percent);
+    burst = shaped(port, write_burst, 6'(stimulus.range(0, feed_ids - 1)), random_line(), feed_narrow);
+    if (write_burst) masters[port].aw_queue.push_back(burst);
+    else masters[port].ar_queue.push_back(burst);
+    return burst;
+  endfunction
+
+  // RESETS
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    board.core_reset();
+    for (int node = 0; node < 9; node++) shadows_from_ring(node);
+    step(cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_end_cycle = board.cycle;
+  endtask
+
+  task automatic pulse_ring_reset(input int ring_cycles);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    ring_defaults();
+    repeat (ring_cycles) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // RUN END
+
+  task automatic finish_run(input bit drain);
+    if (drain && board.errors == 0) begin
+      feeding = 1'b0;
+      wait_quiet(20000, "end of run");
+      step(50);
+      board.final_check();
+    end
+    if (u_ring.frames_unknown != 0) board.fail($sformatf("%0d ring frames came back that were never sent", u_ring.frames_unknown));
+    $display("traffic: %0d read and %0d write commands, %0d R beats, %0d B responses", board.read_commands,
+             board.write_commands, board.r_beats.sum(), board.b_count.sum());
+    $display("FIGURE cycles %0d", board.cycle);
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", board.first_error, board.errors);
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    longint start_commands;
+    longint start_cycle;
+    int window;
+    real utilization;
+    window = 4000;
+    feed_depth = 6;
+    feed_write_percent = 50;
+    feeding = 1'b1;
+    step(800);
+    start_commands = commands_accepted;
+    start_cycle = board.cycle;
+    $display("FIGURE load_start_ns %0.1f", $realtime);
+    step(window);
+    $display("FIGURE load_end_ns %0.1f", $realtime);
+    utilization = 400.0 * real'(commands_accepted - start_commands) / real'(board.cycle - start_cycle);
+    $display("workload: %0d commands in %0d cycles", commands_accepted - start_commands, board.cycle - start_cycle);
+    $display("FIGURE channel_util_pct %0.1f", utilization);
+    if (utilization < 95.0) board.fail($sformatf("channel utilization %0.1f%% below 95%%", utilization));
+    feeding = 1'b0;
+  endtask
+
+  // LATENCY
+
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        Burst burst;
+        wait_quiet(2000, "latency");
+        step(12);
+        while (board.cycle % 4 != phase) @(posedge clk);
+        burst = read(port, 6'(phase), at(100 + port, phase * 4 + 1, port * 3), 1 + phase, 4);
+        wait_done(burst, 500, "latency read");
+        $display("latency: port %0d phase %0d read issued %0d cycles after its AR", port, phase, burst.latency);
+        if (burst.latency < 0) board.fail($sformatf("latency read of port %0d has no command", port));
+        if (burst.latency > worst) worst = burst.latency;
+      end
+    end
+    $display("FIGURE read_issue_latency_cycles %0d", worst);
+    if (worst > 12) board.fail($sformatf("read issue latency %0d cycles above 12", worst));
+  endtask
+
+  // MBIST
+
+  task automatic test_mbist();
+    bit [15:0] status;
+    bit [15:0] march;
+    Burst held;
+    Burst probes[$];
+    int polls;
+
+    // start refused under traffic
+    feed_depth = 3;
+    feeding = 1'b1;
+    step(300);
+    update(TOP, 16'd3);
+    ring_read(TOP, TOP_STATUS, status);
+    $display("mbist: STATUS %h after a start with traffic pending", status);
+    if (status[3:1] != 3'b100) board.fail($sformatf("start with traffic pending: STATUS %h, expected refused only", status));
+    step(200);
+    feeding = 1'b0;
+    wait_quiet(6000, "traffic after a refused start");
+
+    // refused while a disabled port still waits for W data
+    held = write(3, 6'd9, at(40, 3, 0), 16, 4);
+    held.w_pause = 5;
+    while (held.w_sent < 5) @(posedge clk);
+    ring_write(TOP, PORT_ENABLE, 16'h0000);
+    update(TOP);
+    foreach (masters[port]) masters[port].forbid_address = 1'b1;
+    update(TOP, 16'd3);
+    ring_read(TOP, TOP_STATUS, status);
+    if (status[3:1] != 3'b100) board.fail($sformatf("start with a port not idle: STATUS %h, expected refused only", status));
+    held.w_release = 1'b1;
+    wait_done(held, 3000, "write burst of a disabled port");
+    wait_port_status(16'h00ff, 16'hffff, "ports disabled and drained");
+
+    // march test
+    update(TOP, 16'd3);
+    ring_read(TOP, TOP_STATUS, status);
+    polls = 0;
+    while (!status[2] && polls < 30) begin
+      update(TOP);
+      ring_read(TOP, TOP_STATUS, status);
+      polls++;
+    end
+    $display("mbist: STATUS %h after %0d polls", status, polls);
+    if (!status[2]) board.fail("MBIST did not report done");
+    if (status[3]) board.fail("MBIST start refused with every port disabled and idle");
+    if (status[4]) board.fail("MBIST reports a failing macro");
+    if (status[1]) board.fail("MBIST still running after done");
+    ring_read(TOP, MBIST_CYCLES, march);
+    $display("FIGURE march_cycles %0d", march);
+    if (march > 20000) board.fail($sformatf("march took %0d cycles, above 20000", march));
+    if (march < MARCH_MINIMUM) board.fail($sformatf("march took %0d cycles, fewer than its %0d operations", march, MARCH_MINIMUM));
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    for (int port = 0; port < PORTS; port++) queue_read(port + 1, BIST_FAIL);
+    ring_flush();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("mbist: port %0d BIST_FAIL %b", port, batch_results[port][5:0]);
+      for (int macro = 0; macro < 6; macro++)
+        if (batch_results[port][macro]) board.fail($sformatf("port %0d macro %0d fails the march", port, macro));
+    end
+
+    // traffic again
+    foreach (masters[port]) masters[port].forbid_address = 1'b0;
+    ring_write(TOP, PORT_ENABLE, 16'h00ff);
+    update(TOP);
+    for (int index = 0; index < 16; index++) probes.push_back(read(index % PORTS, 6'd1, at(40, 3, index % 4), 4, 4));
+    feeding = 1'b1;
+    step(600);
+    feeding = 1'b0;
+  endtask
+
+  // IDLE
+
+  task automatic test_idle();
+    Burst wake_read;
+    Burst wake_write;
+    ring_write(TOP, IDLE_GATE, 16'd16);
+    update(TOP);
+    feed_depth = 2;
+    feeding = 1'b1;
+    step(400);
+    feeding = 1'b0;
+    wait_quiet(4000, "traffic before idle");
+    wait_port_status(16'h00ff, 16'hffff, "every port idle with its clock stopped");
+
+    // idle window for power
+    foreach (masters[port]) masters[port].forbid_address = 1'b1;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    for (int count = 0; count < 2000; count++) begin
+      @(posedge clk);
+      if (dram_cmd_valid || dram_wd_valid) board.fail("DRAM command or data while every port is stopped");
+      for (int port = 0; port < PORTS; port++)
+        if (wready[port] || rvalid[port] || bvalid[port]) board.fail($sformatf("port %0d active while stopped", port));
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    foreach (masters[port]) masters[port].forbid_address = 1'b0;
+
+    // wake by the address channels
+    wake_read = read(4, 6'd2, at(7, 7, 7), 4, 4);
+    wake_write = write(1, 6'd3, at(7, 7, 7), 4, 4);
+    wait_done(wake_read, 400, "read to a stopped port");
+    wait_done(wake_write, 400, "write to a stopped port");
+    $display("idle: wake read issued %0d cycles after its AR", wake_read.latency);
+    wait_quiet(1000, "wake traffic");
+  endtask
+
+  // CORE RESET
+
+  task automatic test_reset_core();
+    Burst first_read;
+    Burst first_write;
+    queue_write(1, PORT_TYPE, 16'd0);
+    queue_write(2, PORT_TYPE, 16'd1);
+    for (int slot = 0; slot < 64; slot += 4) queue_write(TOP, SLOT + 8'(slot), 16'h8 | 16'((slot / 4) % 8));
+    ring_flush();
+    update_nodes('{TOP, 1, 2});
+
+    feed_narrow = 1'b1;
+    feed_depth = 4;
+    feeding = 1'b1;
+    step(900);
+
+    // reset in mid-traffic
+    feeding = 1'b0;
+    pulse_core_reset(24);
+    first_read = read(1, 6'd5, at(300, 9, 9), 8, 4);
+    first_write = write(0, 6'd6, at(300, 9, 9), 4, 4);
+    @(posedge clk);
+    @(negedge clk);
+    if (!arvalid[1]) board.fail("the first read after core reset was not presented in the first cycle");
+    wait_done(first_read, 2000, "read presented right after core reset");
+    wait_done(first_write, 2000, "write presented right after core reset");
+    wait_handshakes();
+    $display("reset_core: first read taken %0d cycles after the reset ended, issued %0d cycles after that",
+             first_read.accept_cycle - reset_end_cycle, first_read.latency);
+
+    // registers kept across a core reset
+    expect_register(1, PORT_TYPE, 16'd0, "after core reset");
+    expect_register(2, PORT_TYPE, 16'd1, "after core reset");
+    expect_register(TOP, SLOT + 8'd4, 16'h9, "after core reset");
+    expect_register(TOP, SLOT + 8'd5, 16'h0, "after core reset");
+
+    feeding = 1'b1;
+    step(900);
+    feeding = 1'b0;
+  endtask
+
+  // RING RESET
+
+  task automatic test_reset_ring();
+    Burst blocked;
+    Burst first_read;
+    int ticket;
+    bit [15:0] value;
+    bit acknowledged;
+    bit lost;
+    string outcome;
+    queue_write(3, PORT_TYPE, 16'd1);
+    queue_write(TOP, PORT_ENABLE, 16'h007f);
+    queue_write(TOP, THRESHOLD, 16'h2020);
+    ring_flush();
+    update_nodes('{TOP, 3});
+    expect_register(TOP, PORT_ENABLE, 16'h007f, "before ring reset");
+    masters[7].forbid_address = 1'b1;
+    blocked = read(7, 6'd1, at(20, 2, 2), 4, 4);
+
+    // field widths and unmapped addresses, left for the ring reset to clear
+    queue_write(TOP, THRESHOLD, 16'hffff);
+    queue_write(TOP, 8'h20, 16'hffff);
+    queue_write(5, CREDIT_MAX, 16'hffff);
+    queue_write(5, 8'h30, 16'hffff);
+    queue_read(TOP, THRESHOLD);
+    queue_read(TOP, 8'h20);
+    queue_read(5, CREDIT_MAX);
+    queue_read(5, 8'h30);
+    ring_flush();
+    if (batch_results[4] != 16'h7f7f || batch_results[5] != 16'h0000 || batch_results[6] != 16'h000f || batch_results[7] != 16'h0000)
+      board.fail($sformatf("register widths: THRESHOLD %h, top 0x20 %h, CREDIT_MAX %h, node 5 0x30 %h", batch_results[4],
+                           batch_results[5], batch_results[6], batch_results[7]));
+
+    feed_ports = 8'h7f;
+    feeding = 1'b1;
+    step(600);
+
+    // ring reset in mid-traffic, with a ring read and an AR in the first cycle after it
+    fork
+      pulse_ring_reset(4);
+      begin
+        @(negedge ring_rst_n);
+        u_ring.post(RING_READ, TOP, PORT_ENABLE, 16'd0, ticket);
+        @(posedge ring_rst_n);
+        first_read = read(0, 6'd7, at(20, 2, 3), 4, 4);
+      end
+    join
+    u_ring.collect(ticket, value, acknowledged, lost);
+    outcome = lost ? "was lost" : acknowledged ? "was acknowledged" : "came back unacknowledged";
+    $display("ring reset: frame sent in the first ring cycle after reset %s, data %h", outcome, value);
+    if (!lost && acknowledged && value != 16'h00ff)
+      board.fail($sformatf("PORT_ENABLE read in the first ring cycle after ring reset gives %h", value));
+    expect_register(TOP, PORT_ENABLE, 16'h00ff, "second read after ring reset");
+
+    // traffic goes on with the old configuration
+    step(600);
+    feeding = 1'b0;
+    wait_quiet(6000, "traffic after ring reset", 8'h7f);
+    if (blocked.accepted) board.fail("disabled port 7 took a read after a ring reset alone");
+
+    // registers back to their reset values
+    for (int node = 0; node < 9; node++)
+      for (int address = 0; address < 9; address++) queue_read(node, 8'(address));
+    queue_read(TOP, SLOT);
+    queue_read(TOP, SLOT + 8'd63);
+    ring_flush();
+    foreach (batch_results[index]) begin
+      int node;
+      bit [7:0] address;
+      node = (index < 81) ? index / 9 : TOP;
+      address = (index < 81) ? 8'(index % 9) : (index == 81) ? SLOT : SLOT + 8'd63;
+      if (batch_results[index] != reset_value(node, address))
+        board.fail($sformatf("after ring reset node %0d register %h reads %h, expected %h", node, address,
+                             batch_results[index], reset_value(node, address)));
+    end
+
+    // new configuration by update
+    masters[7].forbid_address = 1'b0;
+    update(TOP);
+    wait_done(blocked, 2000, "read of port 7 once it is enabled");
+    update(3);
+    feed_ports = 8'hff;
+    feeding = 1'b1;
+    step(500);
+    feeding = 1'b0;
+  endtask
+
+  // BACKPRESSURE
+
+  task automatic test_backpressure();
+    line_t lines[$];
+    feed_depth = 6;
+    feed_write_percent = 75;
+    feeding = 1'b1;
+    for (int count = 0; count < 5000; count++) begin
+      @(posedge clk);
+      dram.wd_stall = (count % 400) < 170;
+      dram.cmd_stall = ((count + 130) % 500) < 150;
+    end
+    dram.wd_stall = 1'b0;
+    dram.cmd_stall = 1'b0;
+    feeding = 1'b0;
+    wait_quiet(8000, "traffic under backpressure");
+
+    // read back what was written
+    foreach (board.memory[line]) lines.push_back(line);
+    $display("backpressure: %0d write commands, %0d lines written", board.write_commands, lines.size());
+    foreach (lines[index]) begin
+      if (index >= 256) break;
+      void'(read(index % PORTS, 6'(index % 4), {lines[index], 6'd0}, 4, 4));
+    end
+  endtask
+
+  // ORDERING
+
+  task automatic test_ordering();
+    Burst crossing;
+    Burst follower;
+    Burst other;
+    Burst opener[$];
+    Burst first;
+    Burst second;
+    Burst settled;
+    Burst same_port;
+    Burst written;
+    bit [511:0] expected;
+    int shapes;
+
+    // write across the bank 15 to bank 0 boundary, the second line a row hit
+    opener.push_back(read(0, 6'd0, at(5, 15, 0), 4, 4));
+    opener.push_back(read(0, 6'd0, at(1, 0, 3), 4, 4));
+    foreach (opener[index]) wait_done(opener[index], 500, "row opener");
+    dram.cmd_stall = 1'b1;
+    for (int index = 0; index < 6; index++) void'(read(0, 6'd1, at(3, 5, index), 4, 4));
+    step(60);
+    crossing = write(0, 6'd2, 32'h0000_7fc0, 8, 4);
+    for (int index = 1; index < 5; index++) void'(read(0, 6'd3, at(1, 0, index + 4), 4, 4));
+    while (crossing.w_sent < 8) @(posedge clk);
+    step(40);
+    follower = new(1, 1'b0, 6'd4, 32'h0000_7fc0, 4, 4, 2'd1);
+    follower.after = crossing;
+    masters[1].ar_queue.push_back(follower);
+    other = new(2, 1'b0, 6'd4, 32'h0000_8000, 4, 4, 2'd1);
+    other.after = crossing;
+    masters[2].ar_queue.push_back(other);
+    dram.cmd_stall = 1'b0;
+    wait_quiet(3000, "bank boundary write");
+    $display("ordering: lines of the crossing write issued at %0d and %0d, B at %0d, other port's read issued at %0d",
+             crossing.segments[0].issue_cycle, crossing.segments[1].issue_cycle, crossing.done_cycle,
+             follower.segments[0].issue_cycle);
+    if (crossing.segments[1].issue_cycle > crossing.segments[0].issue_cycle)
+      board.fail("the row-hit line of the crossing write was not granted ahead of the other line");
+    if (crossing.done_cycle < crossing.segments[0].issue_cycle - 4)
+      board.fail("B of the crossing write came before its first line was granted");
+
+    // per-ID read order with reordering DRAM returns
+    dram.reorder = 1'b1;
+    dram.latency_min = 4;
+    dram.latency_max = 80;
+    for (int index = 0; index < 40; index++)
+      void'(read(3, 6'(stimulus.range(0, 3)), at(stimulus.range(0, 7), stimulus.range(0, 15), stimulus.range(0, 31)),
+                 (index % 3 == 0) ? 16 : stimulus.range(1, 8), 4));
+    wait_quiet(4000, "reads of several IDs");
+    dram.reorder = 1'b0;
+    dram.latency_min = 12;
+    dram.latency_max = 20;
+
+    // same-line order within a port and across ports after B
+    first = write(4, 6'd1, at(9, 4, 4), 4, 4);
+    second = write(4, 6'd2, at(9, 4, 4), 4, 4, 2'd1, 60);
+    void'(read(4, 6'd3, at(9, 4, 4), 4, 4));
+    wait_done(second, 2000, "second write of a line");
+    settled = read(5, 6'd1, at(9, 4, 4), 4, 4);
+    wait_done(settled, 1000, "read after both B");
+    expected = initial_line(line_of(at(9, 4, 4)));
+    for (int index = 0; index < 64; index++)
+      if (first.segments[0].strobe[index]) expected[index*8 +: 8] = first.segments[0].data[index*8 +: 8];
+    for (int index = 0; index < 64; index++)
+      if (second.segments[0].strobe[index]) expected[index*8 +: 8] = second.segments[0].data[index*8 +: 8];
+    if ({settled.rdata[3], settled.rdata[2], settled.rdata[1], settled.rdata[0]} != expected)
+      board.fail("two writes of one line from one port did not land in AW order");
+
+    // a read behind a same-line write of its own port
+    written = write(4, 6'd4, at(9, 6, 1), 4, 4, 2'd1, 40);
+    while (written.w_sent < 4) @(posedge clk);
+    step(16);
+    same_port = read(4, 6'd5, at(9, 6, 1), 4, 4);
+    wait_done(same_port, 1000, "read behind a write of its port");
+    expected = initial_line(line_of(at(9, 6, 1)));
+    for (int index = 0; index < 64; index++)
+      if (written.segments[0].strobe[index]) expected[index*8 +: 8] = written.segments[0].data[index*8 +: 8];
+    if ({same_port.rdata[3], same_port.rdata[2], same_port.rdata[1], same_port.rdata[0]} != expected)
+      board.fail("a read overtook an older write of the same line from its own port");
+
+    // WRAP, narrow, unaligned and FIXED bursts, written then read by another port
+    shapes = 0;
+    for (int index = 0; index < 40; index++) begin
+      Burst shape_write;
+      Burst shape_read;
+      bit [31:0] base;
+      base = at(11, index % 16, (index * 5) % 32);
+      shape_write = shaped(5 + index % 2, 1'b1, 6'(index % 4), base, 1'b1);
+      masters[5 + index % 2].aw_queue.push_back(shape_write);
+      wait_done(shape_write, 1000, "narrow write");
+      shape_read = shaped(7, 1'b0, 6'(index % 4), base, 1'b1);
+      shape_read.after = shape_write;
+      masters[7].ar_queue.push_back(shape_read);
+      shapes++;
+    end
+    void'(write(5, 6'd0, 32'h0001_2000, 256, 4));
+    void'(read(6, 6'd0, 32'h0001_2000, 256, 4));
+    wait_quiet(6000, "narrow and WRAP bursts");
+    $display("ordering: %0d narrow, WRAP and unaligned shapes written and read back", shapes);
+  endtask
+
+  // DISABLE, CLOCK STOP AND WAKE
+
+  task automatic test_disable();
+    Burst long_write;
+    Burst blocked;
+    Burst again;
+    bit [15:0] status;
+    int fall_delay;
+    Burst probe;
+
+    // disable port 2 in the middle of a write burst
+    feed_ports = 8'h0b;
+    feed_depth = 3;
+    feeding = 1'b1;
+    long_write = write(2, 6'd1, at(50, 2, 0), 16, 4);
+    long_write.w_pause = 5;
+    void'(read(2, 6'd2, at(50, 3, 0), 8, 4));
+    while (long_write.w_sent < 5) @(posedge clk);
+    ring_write(TOP, PORT_ENABLE, 16'h00fb);
+    update(TOP);
+    masters[2].forbid_address = 1'b1;
+    long_write.w_release = 1'b1;
+    wait_done(long_write, 2000, "write burst of a disabled port");
+    wait_port_status(16'h0004, 16'h0404, "port 2 disabled, drained and stopped");
+
+    // a stopped partition answers its update
+    read_status(3, status);
+    if (!status[1]) board.fail($sformatf("stopped port 2 STATUS %h, expected idle", status));
+
+    // an address wakes the clock of a disabled port but is not taken
+    blocked = read(2, 6'd3, at(50, 2, 0), 16, 4);
+    step(300);
+    if (blocked.accepted) board.fail("disabled port 2 took a read");
+
+    // enable again
+    masters[2].forbid_address = 1'b0;
+    ring_write(TOP, PORT_ENABLE, 16'h00ff);
+    update(TOP);
+    wait_done(blocked, 2000, "read held while port 2 was disabled");
+    feeding = 1'b0;
+    wait_quiet(4000, "traffic around the disable");
+
+    // automatic clock stop against an address arriving as the readies fall
+    ring_write(TOP, IDLE_GATE, 16'd24);
+    update(TOP);
+    probe = read(6, 6'd0, at(60, 6, 0), 4, 4);
+    wait_done(probe, 500, "probe read");
+    fall_delay = 0;
+    while (arready[6] && fall_delay < 400) begin
+      @(posedge clk);
+      fall_delay++;
+    end
+    if (arready[6]) board.fail("port 6 arready still high long after IDLE_GATE");
+    $display("disable: port 6 arready fell %0d cycles after its last R beat", fall_delay);
+    for (int trial = 0; trial < 16; trial++) begin
+      Burst late;
+      int offset;
+      offset = fall_delay - 3 + trial;
+      probe = read(6, 6'd0, at(60, 6, trial), 4, 4);
+      wait_done(probe, 500, "probe read");
+      step(offset);
+      if (trial % 2 == 0) late = read(6, 6'(trial % 8), at(61, 6, trial), 4, 4);
+      else late = write(6, 6'(trial % 8), at(61, 6, trial), 4, 4);
+      wait_done(late, 600, $sformatf("address presented %0d cycles after the last R beat", offset));
+    end
+
+    // core reset while a port is stopped, its new configuration only in the ring registers
+    ring_write(TOP, PORT_ENABLE, 16'h00fb);
+    update(TOP);
+    wait_port_status(16'h0004, 16'h0404, "port 2 stopped again");
+    ring_write(3, PORT_TYPE, 16'd1);
+    ring_write(TOP, PORT_ENABLE, 16'h00ff);
+    pulse_core_reset(20);
+    again = read(2, 6'd4, at(52, 2, 0), 4, 4);
+    void'(write(2, 6'd5, at(52, 2, 1), 4, 4));
+    wait_done(again, 3000, "read of port 2 after a core reset while it was stopped");
+    wait_handshakes();
+    expect_register(3, PORT_TYPE, 16'd1, "after core reset");
+  endtask
+
+  // QOS
+
+  task automatic test_qos();
+    Burst victim;
+    Burst held[$];
+    Burst passed[$];
+    int bound;
+    int base[PORTS];
+    int total;
+    string counts;
+
+    // video entry behind younger row hits
+    queue_write(6, PORT_TYPE, 16'd1);
+    queue_write(6, READ_TIMEOUT, 16'd4);
+    ring_flush();
+    update(6);
+    feed_ports = 8'hdf;
+    feed_banks = 16'hff00;
+    feed_write_percent = 0;
+    feed_depth = 4;
+    feeding = 1'b1;
+    step(200);
+    starve(5, at(7, 3, 0), at(9, 3, 0), 400, victim);
+    // Once urgent, the port wins every slot, so the two commands picked ahead and the entry itself take three.
+    bound = 16 * 4 + 20 + 12 + 3 * 4 + 16;
+    $display("qos: video read behind row hits issued %0d cycles after its AR, bound %0d", victim.latency, bound);
+    if (victim.latency > bound) board.fail($sformatf("expired video read waited %0d cycles, bound %0d", victim.latency, bound));
+    feeding = 1'b0;
+    wait_quiet(4000, "video case");
+    queue_write(6, PORT_TYPE, 16'd2);
+    ring_flush();
+    update(6);
+
+    // row hits against an older request of another ID on a low-latency port
+    queue_write(1, PORT_TYPE, 16'd0);
+    queue_write(1, AGE_LIMIT, 16'd8);
+    ring_flush();
+    update(1);
+    feed_ports = 8'hfe;
+    feeding = 1'b1;
+    step(200);
+    starve(0, at(5, 0, 0), at(9, 1, 0), 700, victim);
+    // An overdue entry raises no urgency, so each of the three commands waits a round-robin turn of eight ports.
+    bound = 16 * 8 + 20 + 12 + 3 * 4 * 8;
+    $display("qos: read behind row hits issued %0d cycles after its AR, bound %0d", victim.latency, bound);
+    if (victim.latency > bound) board.fail($sformatf("overdue read waited %0d cycles, bound %0d", victim.latency, bound));
+    feeding = 1'b0;
+    feed_banks = 16'hffff;
+    wait_quiet(4000, "age limit case");
+
+    // read throttling alone, on ports that only read or only write
+    queue_write(TOP, THROTTLE_ENABLE, 16'h0051);
+    ring_flush();
+    update(TOP);
+    dram.force_free_rd = 8;
+    dram.force_free_wr = 64;
+    for (int index = 0; index < 4; index++) begin
+      held.push_back(read(6, 6'd1, at(70, index, 0), 4, 4));
+      passed.push_back(write(4, 6'd2, at(70, index, 1), 4, 4));
+      passed.push_back(read(0, 6'd1, at(70, index, 2), 4, 4));
+      passed.push_back(write(0, 6'd2, at(70, index, 3), 4, 4));
+      passed.push_back(read(7, 6'd1, at(70, index, 4), 4, 4));
+    end
+    throttle_check(held, passed, "read throttling");
+    dram.force_free_rd = -1;
+    wait_quiet(2000, "reads released");
+
+    // write throttling alone
+    dram.force_free_rd = 64;
+    dram.force_free_wr = 8;
+    for (int index = 0; index < 4; index++) begin
+      held.push_back(write(4, 6'd2, at(71, index, 1), 4, 4));
+      held.push_back(write(0, 6'd2, at(71, index, 3), 4, 4));
+      passed.push_back(read(6, 6'd1, at(71, index, 0), 4, 4));
+      passed.push_back(write(7, 6'd2, at(71, index, 4), 4, 4));
+    end
+    throttle_check(held, passed, "write throttling");
+    dram.force_free_wr = -1;
+    wait_quiet(2000, "writes released");
+
+    // thresholds of 64 against 64 and 63 free entries
+    queue_write(TOP, THRESHOLD, 16'h4040);
+    ring_flush();
+    update(TOP);
+    dram.force_free_rd = 64;
+    dram.force_free_wr = 64;
+    for (int index = 0; index < 4; index++) begin
+      passed.push_back(read(6, 6'd1, at(72, index, 0), 4, 4));
+      passed.push_back(write(4, 6'd2, at(72, index, 1), 4, 4));
+    end
+    throttle_check(held, passed, "64 free entries");
+    dram.force_free_rd = 63;
+    dram.force_free_wr = 63;
+    for (int index = 0; index < 4; index++) begin
+      held.push_back(read(6, 6'd1, at(73, index, 0), 4, 4));
+      held.push_back(write(4, 6'd2, at(73, index, 1), 4, 4));
+    end
+    throttle_check(held, passed, "63 free entries");
+    dram.force_free_rd = 64;
+    dram.force_free_wr = 64;
+    wait_quiet(2000, "threshold case");
+    dram.force_free_rd = -1;
+    dram.force_free_wr = -1;
+    queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
+    queue_write(TOP, THRESHOLD, 16'h1010);
+    ring_flush();
+    update(TOP);
+
+    // one port alone streaming sequential lines
+    board.keep_log = 1'b1;
+    board.issue_log.delete();
+    void'(read(3, 6'd0, at(200, 0, 0), 256, 4));
+    void'(read(3, 6'd1, at(200, 2, 0), 256, 4));
+    wait_quiet(3000, "sequential stream");
+    board.keep_log = 1'b0;
+    if (board.issue_log.size() != 128) begin
+      board.fail($sformatf("sequential stream gave %0d commands, expected 128", board.issue_log.size()));
+    end else begin
+      longint span;
+      span = board.issue_log[104].issue_cycle - board.issue_log[8].issue_cycle;
+      $display("qos: one port alone, 96 sequential lines in %0d cycles", span);
+      if (span > 96 * 4 + 4) board.fail($sformatf("one port alone took %0d cycles for 96 lines, expected one every 4", span));
+    end
+
+    // slot table reservation
+    begin
+      for (int slot = 0; slot < 64; slot += 2) queue_write(TOP, SLOT + 8'(slot), 16'h000f);
+      ring_flush();
+      update(TOP);
+      feed_ports = 8'hff;
+      feed_write_percent = 30;
+      feed_depth = 6;
+      feeding = 1'b1;
+      step(400);
+      foreach (base[port]) base[port] = board.commands[port];
+      step(1600);
+      total = 0;
+      foreach (base[port]) begin
+        base[port] = board.commands[port] - base[port];
+        total += base[port];
+      end
+      counts = "";
+      foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+      $display("qos: grants of ports 0 to 7 with port 7 reserved in every second slot:%s", counts);
+      if (base[7] * 100 < total * 45) board.fail($sformatf("port 7 got %0d of %0d grants with half the slots", base[7], total));
+      for (int port = 0; port < 7; port++)
+        if (base[port] == 0) board.fail($sformatf("port %0d got no grant beside the reservations", port));
+      feeding = 1'b0;
+      wait_quiet(4000, "slot table case");
+      for (int slot = 0; slot < 64; slot += 2) queue_write(TOP, SLOT + 8'(slot), 16'h0000);
+      ring_flush();
+      update(TOP);
+    end
+  endtask
+
+  // A stream of row hits of ID 1 is picked ahead of an older read of ID 2 to a closed row.
+  task automatic starve(input int port, input bit [31:0] open_line, input bit [31:0] closed_line, input int cycles,
+                        output Burst victim);
+    for (int index = 0; index < 3; index++) void'(read(port, 6'd1, open_line + 32'(index * 64), 4, 4));
+    victim = read(port, 6'd2, closed_line, 4, 4);
+    for (int count = 0; count < cycles; count++) begin
+      @(posedge clk);
+      if (masters[port].ar_queue.size() < 4) void'(read(port, 6'd1, open_line + 32'(stimulus.range(0, 31) * 64), 4, 4));
+    end
+    wait_done(victim, 2000, "read behind row hits");
+  endtask
+
+  // Held bursts must not reach DRAM while the passed ones complete.
+  task automatic throttle_check(ref Burst held[$], ref Burst passed[$], input string what);
+    for (int count = 0; count < 600; count++) @(posedge clk);
+    foreach (passed[index])
+      if (!passed[index].done) board.fail($sformatf("%s: %s was held", what, passed[index].describe()));
+    foreach (held[index])
+      if (held[index].segments[0].issued) board.fail($sformatf("%s: %s was not held", what, held[index].describe()));
+    passed.delete();
+    held.delete();
+  endtask
+
+  // DEADLOCK
+
+  task automatic test_deadlock();
+    Burst copies[$];
+    Burst parked[$];
+    Burst reads[$];
+
+    // DMA copies holding W data until their source read returns
+    for (int index = 0; index < 8; index++) begin
+      Burst source;
+      Burst target;
+      target = write(4, 6'd3, at(81, index, 0), 4, 4);
+      source = read(4, 6'd2, at(80, index, 0), 4, 4);
+      target.w_after = source;
+      copies.push_back(target);
+    end
+    foreach (copies[index]) wait_done(copies[index], 3000, "DMA copy");
+
+    // writes without data fill the queue while reads pass
+    for (int index = 0; index < 64; index++) begin
+      Burst parked_write;
+      parked_write = write(4, 6'(index % 8), at(82, index % 16, index / 16), 4, 4);
+      parked_write.w_pause = 0;
+      parked.push_back(parked_write);
+    end
+    step(400);
+    for (int index = 0; index < 24; index++) reads.push_back(read(4, 6'(8 + index % 4), at(83, index % 16, index), 4, 4));
+    foreach (reads[index]) wait_done(reads[index], 2000, "read beside writes without data");
+    foreach (parked[index]) parked[index].w_release = 1'b1;
+    wait_quiet(6000, "writes once their data comes");
+  endtask
+
+  // RANDOM
+
+  task automatic test_random();
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, PORT_TYPE, 16'(stimulus.range(0, 2)));
+      queue_write(port + 1, READ_TIMEOUT, 16'(stimulus.range(1, 8)));
+      queue_write(port + 1, WRITE_TIMEOUT, 16'(stimulus.range(1, 8)));
+      queue_write(port + 1, AGE_LIMIT, 16'(stimulus.range(4, 16)));
+      queue_write(port + 1, CREDIT_PERIOD, 16'(stimulus.range(8, 64)));
+      queue_write(port + 1, CREDIT_MAX, 16'(stimulus.range(1, 15)));
+      masters[port].gap_percent = stimulus.range(0, 30);
+      masters[port].w_gap_percent = stimulus.range(0, 30);
+      masters[port].rready_percent = stimulus.range(60, 100);
+      masters[port].bready_percent = stimulus.range(60, 100);
+    end
+    for (int slot = 0; slot < 64; slot += 8) queue_write(TOP, SLOT + 8'(slot), 16'h8 | 16'(stimulus.range(0, 7)));
+    queue_write(TOP, IDLE_GATE, 16'(stimulus.percent(50) ? 12 : 0));
+    ring_flush();
+    update_nodes('{TOP, 1, 2, 3, 4, 5, 6, 7, 8});
+    dram.reorder = 1'b1;
+    dram.latency_min = 4;
+    dram.latency_max = 60;
+    dram.rd_gap_percent = 20;
+    feed_narrow = 1'b1;
+    feed_rows = 2;
+    feed_row_base = 30;
+    feed_banks = 16'h0303;
+    feed_ids = 8;
+    feed_depth = 5;
+    feeding = 1'b1;
+    for (int count = 0; count < 8000; count++) begin
+      @(posedge clk);
+      if (count % 64 == 0) begin
+        dram.cmd_stall = stimulus.percent(25);
+        dram.wd_stall = stimulus.percent(25);
+      end
+    end
+    dram.cmd_stall = 1'b0;
+    dram.wd_stall = 1'b0;
+    feeding = 1'b0;
+  endtask
+
+  // MAIN
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    create(seed);
+    stimulus = new(64'(seed) * 64'd7919 + 64'd17);
+    ring_defaults();
+    for (int node = 0; node < 9; node++) shadows_from_ring(node);
+    case (test_name)
+      "workload", "latency", "idle", "ordering", "deadlock": watchdog_cycles = 40000;
+      default: watchdog_cycles = 80000;
+    endcase
+    $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+
+    // power-on reset of both domains
+    repeat (4) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_ready(8'hff, 2000);
+    wait_handshakes();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "backpressure": test_backpressure();
+      "ordering": test_ordering();
+      "disable": test_disable();
+      "qos": test_qos();
+      "deadlock": test_deadlock();
+      "random": test_random();
+      default: board.fail($sformatf("no run named '%s'", test_name));
+    endcase
+    finish_run(1'b1);
+  end
+
+endmodule
