@@ -1,26 +1,4 @@
-// BIST collar of one partition: registers the top's BIST bus, drives the BIST
-// legs of the six SRAM wrappers and compares their read data against the
-// expected background, keeping a sticky fail flag per macro.
-//
-// Timing, counted from the cycle t in which an operation is at the partition's
-// bist_* pins:
-//   t    the collar's input registers capture the operation
-//   t+1  the operation is at the wrappers' bist_* inputs (bist_select high);
-//        the macro writes or reads at the end of t+1
-//   t+2  the read data is at macro_read_data and is compared; fail is set at
-//        the end of t+2 and is visible from t+3
-// bist_clear at the pins in cycle t clears fail at the end of t+1, over any
-// compare in that cycle (the clear wins).
-//
-// Expected word bit i = bist_data ^ (bist_checker & (i[0] ^ address[0])), so a
-// word has only two distinct bit values, one for even and one for odd bits.
-// The 64x64 command-queue wrapper takes no operation above address 63 and its
-// read data is not compared there.
-//
-// bist_write, bist_read and bist_clear are taken only while bist_active is
-// high at the pins, so a stray value on the bus outside a test does nothing.
-// The collar has no clock gate of its own (its port list carries no test
-// enable); its flops capture a quiet bus outside a test.
+// BIST collar of one partition's six macros, with a sticky fail flag per macro.
 module mcfe_bist_collar (
   input  logic             clk,
   input  logic             rst_n,            // synchronous core reset

@@ -1,16 +1,4 @@
-// Top level of Polyhalite-MCFE: eight port partitions (u_port0..u_port7)
-// either side of the spine, the slot table and arbiter, the command, write
-// data and read data paths to the DRAM controller, the open-row broadcast,
-// the MBIST controller, the top's ring node and register file, the reset
-// synchronizers and the eight root clock gates.
-//
-// Rows: u_port0..u_port3 are rows 0..3 of the west column (north to south),
-// u_port4..u_port7 rows 3..0 of the east column. The MBIST bus and the write
-// data OR chain have one register per row.
-//
-// The AXI ports connect straight to the partitions' axi_* pins. Scan is
-// inserted after synthesis: partition chain j of u_portN is top chain 17N+j;
-// the top's own chains 136..144 have their scan_out tied low here.
+// Top level of Polyhalite-MCFE: eight port partitions beside the spine.
 module mcfe_top (
   // clocks and resets
   input  logic          clk,

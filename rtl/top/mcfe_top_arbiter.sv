@@ -1,23 +1,4 @@
 // Arbiter: at each slot boundary (cycle A) grants at most one port's request.
-//
-// The request input registers capture every port's req_* at the end of the
-// cycle before a boundary (their clock runs only then), so cycle A decides
-// from them. A port is eligible when it presents a request, its clock runs
-// with no sleep handshake, a class-2 request of a throttled port is not held
-// back in its direction, a write finds four unreserved south-FIFO entries, and
-// the command skid buffer has room. Priority:
-//   1. the slot's reserved port, if the slot is valid and the port eligible;
-//   2. else eligible ports with req_urgent, round robin;
-//   3. else eligible ports with req_credit, round robin;
-//   4. else any eligible port, round robin.
-// The round-robin pointer moves past the winner after each grant of steps 2-4.
-//
-// The winner is given combinationally to the command path (whose head
-// register is the command register) and the write data path; gnt_valid and
-// the open-row broadcast are registered here at the end of A.
-//
-// win_command layout: [37] write, [36:33] bank, [32:16] row, [15:11] col,
-// [10:9] class, [8] urgent, [7:0] tag = {port, slot}.
 module mcfe_top_arbiter (
   input  logic             clk,
   input  logic             rst_n,            // synchronous core reset

@@ -1,10 +1,4 @@
 // The eight root clock gates and their control.
-//
-// The top registers awvalid, wvalid and arvalid of each port at its pins, each
-// in a flop of its own, and synchronizes each partition's clk_req from
-// ring_clk. Every gate is forced open in core reset (the FSMs reset to OPEN),
-// until the top's configuration has been loaded after the reset (a partition
-// never acknowledges sleep before its own load), and while MBIST runs.
 module mcfe_top_clock_control (
   input  logic            clk,
   input  logic            rst_n,           // synchronous core reset

@@ -1,14 +1,4 @@
-// Command path: the command register drives dram_cmd_*, with a two-entry skid
-// buffer behind it. A grant at the end of cycle A enters the command register
-// if it is free (empty, or its command leaves in A), else the skid buffer, so
-// dram_cmd_valid can rise in A+1. Commands leave in grant order.
-//
-// command_ok tells the arbiter that a command granted at the next boundary
-// finds room; it is computed a cycle ahead, which is safe since only grants,
-// which come at boundaries, add entries.
-//
-// Command layout: [37] write, [36:33] bank, [32:16] row, [15:11] col,
-// [10:9] class, [8] urgent, [7:0] tag.
+// Command register and its two-entry skid buffer towards the DRAM controller.
 module mcfe_top_command_path (
   input  logic        clk,
   input  logic        rst_n,          // synchronous core reset

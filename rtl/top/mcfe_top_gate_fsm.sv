@@ -1,23 +1,4 @@
-// Root clock gate control of one partition: disable and idle gating through the
-// sleep handshake, and wake.
-//
-//   OPEN     gate open, sleep_req low, the port is eligible in the arbiter.
-//            Goes to REQUEST when the port is idle, no wake cause is present
-//            and either port_enable is low or IDLE_GATE is not 0 and port_idle
-//            has been high for IDLE_GATE cycles.
-//   REQUEST  sleep_req high (the port is masked in the arbiter). sleep_ack
-//            closes the gate (STOPPED); a wake cause, or the port turning busy,
-//            aborts to RELEASE.
-//   STOPPED  gate closed, sleep_req high. A wake cause opens the gate (RESTART).
-//   RESTART  gate open, sleep_req still high for this one cycle.
-//   RELEASE  sleep_req low; back to OPEN once sleep_ack has been seen low at
-//            least RELEASE_WAIT cycles after sleep_req fell, which covers the
-//            round trip through the partition's input and ack registers.
-//
-// Wake causes: awvalid, wvalid or arvalid of the port at the top pins
-// (registered), clk_req (synchronized), port_enable rising, and force_open
-// (core configuration not loaded since reset, or MBIST running). The core
-// reset puts the FSM in OPEN with the gate open.
+// Root clock gate control of one partition, with the sleep handshake and wake.
 module mcfe_top_gate_fsm (
   input  logic        clk,
   input  logic        rst_n,          // synchronous core reset

@@ -1,27 +1,4 @@
-// MBIST controller: March C- over addresses 0..127 of all 48 macros at once,
-// first with a solid background (bist_checker 0), then with a checkerboard
-// (bist_checker 1), one operation per cycle.
-//
-//   element 0  up    w0
-//   element 1  up    r0 w1
-//   element 2  up    r1 w0
-//   element 3  down  r0 w1
-//   element 4  down  r1 w0
-//   element 5  up    r0
-//
-// Sequence after an accepted start: WAIT (the root clock gates open), CLEAR
-// (bist_active with bist_clear, clears the collars' fail flags), the two
-// marches (2 x 1280 operations), DRAIN (bist_active held while the last
-// compares finish in the collars), FLUSH (bus quiet while the zeros reach every
-// row), then done. MBIST_CYCLES counts core cycles from the start to done.
-//
-// The bus leaves the controller from a register and is broadcast down the
-// spine with one register per row: row r's two partitions see an operation
-// r+2 cycles after the controller's register loads it.
-//
-// fail (STATUS[4]) is the OR of port_fail when the march is done (every compare
-// has finished in the collars by then), cleared at the start.
-// Each partition's own six flags are read from its BIST_FAIL over the ring.
+// March C- controller for all 48 macros at once, with two data backgrounds.
 module mcfe_top_mbist (
   input  logic            clk,
   input  logic            rst_n,        // synchronous core reset

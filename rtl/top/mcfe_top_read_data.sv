@@ -1,8 +1,4 @@
-// Read data path: dram_rd_* input register, one mid-spine register, then the
-// partitions. rd_valid is decoded per port from tag[7:5] into the mid-spine
-// register; data, slot (tag[4:0]) and last are broadcast. The data registers
-// are clocked only when a beat arrives; dram_rd_ready is low only in core
-// reset.
+// Read data path: dram_rd_* input register, one mid-spine register, then the partitions.
 module mcfe_top_read_data (
   input  logic         clk,
   input  logic         rst_n,          // synchronous core reset

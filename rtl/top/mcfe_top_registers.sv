@@ -1,20 +1,4 @@
-// Ring node 0 of the top: ring hop, update handshake, the ring-side register
-// file, the core shadows and the held status.
-//
-// Ring side (ring_clk, ring reset): PORT_ENABLE, THROTTLE_ENABLE, THRESHOLD,
-// IDLE_GATE, CONTROL and the 64 SLOT registers, plus ring copies of the held
-// status. Writes to any register are ignored while the handshake is busy.
-// Writing CONTROL with bit 0 set starts the update; both CONTROL bits clear
-// themselves when the handshake ends.
-//
-// Core side (clk, core reset): on the handshake's load pulse the shadows copy
-// the ring registers (stable while busy: a qualified crossing) and the status
-// is captured into held registers; on done the ring side copies the held
-// status. An MBIST start requested with the update (CONTROL[1]) is decided at
-// the load with the new shadows: it is accepted only if every PORT_ENABLE bit
-// of the new value is 0, every port_idle is 1 and no march is running;
-// otherwise it is refused. The held status captured at that load already shows
-// the decision (STATUS[1] running or STATUS[3] refused).
+// Ring node 0 of the top with its registers, shadows and held status.
 module mcfe_top_registers (
   input  logic             ring_clk,
   input  logic             ring_rst_n,       // synchronous ring reset

@@ -1,13 +1,4 @@
 // Reset synchronizers and distribution of the top.
-//
-// rst_n and ring_rst_n are asynchronous active low at the pins. Each is
-// synchronized into its clock domain (mcfe_sync, 2 stages) and used from then
-// on as a synchronous active-low reset. The core reset is stretched: it stays
-// asserted for STRETCH cycles after the synchronized pin reset rises, so it
-// lasts at least 8 cycles at every partition (which sees it two registers
-// later, with its root clock gate forced open by the core reset).
-//
-// Each partition takes its rst_n and ring_rst_n from a register of its own.
 module mcfe_top_reset (
   input  logic       clk,
   input  logic       ring_clk,

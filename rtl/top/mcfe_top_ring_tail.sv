@@ -1,12 +1,4 @@
-// Last register of the ring: takes u_port7's ring output and drives the top's
-// ring_out_* pins.
-//
-// The partitions address relatively: each of the eight hops counts the node
-// field of every header down by one. The tail adds 8 back to the node field of
-// each header word, so a frame leaves with the node field it entered with
-// (and the acknowledge bit set by the node that took it). A header is the
-// first valid word after a cycle with valid low, as in mcfe_ring_hop; after a
-// ring reset a header is recognized only behind an idle cycle.
+// Last ring register, driving the top's ring outputs.
 module mcfe_top_ring_tail (
   input  logic        ring_clk,
   input  logic        ring_rst_n,      // synchronous ring reset

@@ -1,10 +1,4 @@
 // Slot timing and the 64-slot reservation table.
-//
-// A free-running one-hot phase counter marks the slot boundary (phase[0], the
-// arbitration cycle A) every fourth cycle. The slot pointer advances by one at
-// every boundary. The table entry of the coming boundary is read from the
-// shadow table in the cycle before it (phase[3]) into a register, so the
-// 64-way mux is off the arbitration path.
 module mcfe_top_slot_table (
   input  logic           clk,
   input  logic           rst_n,         // synchronous core reset

@@ -1,20 +1,4 @@
 // Write data path: pull timing, OR chain down the spine, 16-beat south FIFO.
-//
-// Rows: u_port0..u_port3 are rows 0..3 (north to south), u_port4..u_port7 rows
-// 3..0. A write granted in cycle A to a port of row r gets gnt_pull high at
-// its pin in cycle A+1+r (register set at the end of A+r). The partition
-// drives the four beats on wd_* in A+4+r .. A+7+r; chain[r] captures beat k at
-// the end of A+4+r+k (chain[r] <= chain[r-1] | wd of the row's two ports), so
-// every port's beat 0 is at chain[3] in cycle A+8 and enters the FIFO at its
-// end. The chain registers are clocked only in their beat windows, which the
-// top knows from its own write grants, plus one edge to clear.
-//
-// The FIFO holds 16 beats: 16 entries behind an output register that drives
-// dram_wd_*, with at most 16 beats held or reserved in all. A write grant
-// reserves four beats at once; 'used' counts beats in the entries, the
-// output register and granted but not yet arrived. write_ok (a register,
-// computed a cycle ahead) allows a write grant while used <= 12, so no beat is
-// ever lost while dram_wd_ready is low.
 module mcfe_top_write_data (
   input  logic              clk,
   input  logic              rst_n,         // synchronous core reset
