@@ -96,12 +96,14 @@ ring_out_valid        out   1      ring_clk
 ring_out_data         out   16     ring_clk
 scan_en               in    1      shift enable
 test_mode             in    1      scan test mode, holds clock gates open
-scan_in               in    145    scan chain inputs
-scan_out              out   145    scan chain outputs
+scan_in               in    125    scan chain inputs
+scan_out              out   125    scan chain outputs
 ===================== ===== ====== ===========================================
 
-Scan chains 0 to 135 are the partitions' (chain j of ``u_portN`` is top chain
-17N + j), 136 to 143 are the top's core chains and 144 is the top's ring chain.
+Scan chains 0 to 111 are the partitions' (chain j of ``u_portN`` is top chain
+14N + j), 112 to 123 are the top's core chains and 124 is the top's ring chain.
+Chain 14N + 13 of each partition and chain 124 shift on ``ring_clk``, every
+other chain on ``clk``.
 In the RTL every ``scan_out`` is low, since scan is inserted after synthesis.
 
 Partition ports
@@ -161,8 +163,8 @@ ring_out_valid  out   1      ``ring_clk``
 ring_out_data   out   16     ``ring_clk``
 scan_en         in    1
 test_mode       in    1
-scan_in         in    17     chains 0 to 15 on clk, chain 16 on ring_clk
-scan_out        out   17
+scan_in         in    14     chains 0 to 12 on clk, chain 13 on ring_clk
+scan_out        out   14
 =============== ===== ====== ==================================================
 
 AXI slave behaviour
@@ -218,8 +220,14 @@ The batch selector of a port picks, among the entries that may leave:
 3. else the oldest entry.
 
 An entry may leave unless it is a write whose data is not complete, or it is
-blocked by an older entry of the same port to the same line. Writes can fill at
-most ``CQ_DEPTH`` minus 8 entries, so reads always find room. A row is open in
+blocked by an older entry of the same port to the same line. A port queues
+its line requests in the order of their address handshakes, but a write line
+may wait for room behind earlier write lines whose W data has not all arrived.
+A single-line write whose AW handshake comes 16 cycles or more before the AR
+of a read of that line, while no other write of the port waits for W data, is
+therefore older than the read, whether or not its own data has arrived.
+Writes can fill at most ``CQ_DEPTH`` minus 8 entries, so reads always find
+room. A row is open in
 a bank from the grant of a request to that row until a grant to another row of
 the bank, counting every port's grants. A port whose clock is stopped misses
 the grants of that time, which costs it row hits and never order.
@@ -410,7 +418,9 @@ cycles before its readies drop, which the test would then destroy. Otherwise
 the start is refused, ``STATUS[3]`` is set and nothing else changes. The test
 runs March C- with a solid and a checkerboard background on all 48 macros at
 once, then sets ``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the
-core cycles from start to done in ``MBIST_CYCLES``. The fail flag of each macro
+core cycles from start to done in ``MBIST_CYCLES``. The sequence is a wait of
+8 cycles, one clear cycle, 1,280 operations for each background, 8 cycles of
+drain and 8 of flush, so ``MBIST_CYCLES`` reads 2,585. The fail flag of each macro
 is read from its partition's ``BIST_FAIL`` after an update of that node. The
 queues and buffers are empty when the test ends, and a port can then be
 enabled again.

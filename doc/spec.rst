@@ -71,7 +71,7 @@ Scheduling in Memory Controllers.
 Command queue
 ~~~~~~~~~~~~~
 
-The queue has CQ_DEPTH entries (planned 64, accepted 32 to 64). The SRAM word
+The queue has CQ_DEPTH entries (32, from the accepted range of 32 to 64). The SRAM word
 holds the whole command: bank, row, column, write, class, AXI ID, buffer slot
 and burst-end flags. The SRAM stays 64x64 at every depth. Flops hold what the
 selector needs in the cycle it decides:
@@ -578,17 +578,14 @@ Scan is full, with ASAP7 SDFH flops swapped in after synthesis. A chain holds
 at most 500 flops, and ``ring_clk`` flops are on chains of their own. The chain
 numbering at the top is given in the interface note (section Top ports).
 
-* A partition has 17 chains, 16 on ``clk`` and one on ``ring_clk``. The
-  planned 7,000 flops plus 10% headroom are 7,700, and 16 chains hold 8,000.
-* The top has 145 chains: 136 partition chains, which run straight to the top
-  scan ports on the north edge, 8 chains for the top ``clk`` flops and one for
-  its ``ring_clk`` flops.
-* Our count of the top ``clk`` flops is about 4,300 (*planned*): the south FIFO
-  (2,320), the OR-chain registers (580), the read path registers (280), the
-  arbiter input registers (300), the slot table shadow (260) and about 600 in counters, shadows and control. Eight chains hold
-  4,000, so the count is checked at the first synthesis of ``mcfe_top``. If it
-  exceeds 3,600, the top gets more core chains and the interface note changes
-  with it.
+* A partition has 14 chains, 13 on ``clk`` and one on ``ring_clk``. Its first
+  synthesis at CQ_DEPTH 32 has 5,571 flops (runs/ records the figure), so
+  13 chains hold 429 each, with 10% headroom under 500.
+* The top has 125 chains: 112 partition chains, which run straight to the top
+  scan ports on the north edge, 12 chains for the top ``clk`` flops and one
+  for its ``ring_clk`` flops. The first synthesis of ``mcfe_top`` has 5,035
+  flops of its own, most of them on ``clk`` (the south FIFO alone is 2,320),
+  so 12 chains hold about 420 each.
 * The top ``ring_clk`` flops are about 410 (*planned*), mostly the 256 bits of
   the slot table, on one chain.
 
@@ -772,9 +769,10 @@ cells setting, mcfe_top limits   32,000        twice the estimate
 Sign-off allows a synthesized netlist of up to 1.5 times the cells setting. The
 command queue depth moves the size most, because the age matrix grows as
 D(D-1)/2 (2,016 flops at 64 entries, 496 at 32) and the entry flops and
-comparators grow with D. CQ_DEPTH is the sizing parameter. It is set after the
-first synthesis of ``mcfe_port`` to the value from 32 to 64 whose cell count
-comes nearest 26,000. The channel sets the throughput, not the depth.
+comparators grow with D. CQ_DEPTH is the sizing parameter. The first synthesis of ``mcfe_port`` gave
+38,905 cells at 64 entries, 32,638 at 48 and 26,913 at 32, so CQ_DEPTH is set
+to 32, the value nearest 26,000. The channel sets the throughput, not the
+depth.
 
 
 Targets
@@ -803,7 +801,7 @@ channel utilization         at least 95%                         one grant per  
 RTL freeze
 ----------
 
-The RTL is not frozen yet. CQ_DEPTH, the partition outline, the top core chain
-count and the spine width are set from the first synthesis and the first full
-pass, and the outline joins the limits at freeze. Until then the figures marked
+The RTL is not frozen yet. CQ_DEPTH and the chain counts are set from the
+first synthesis. The partition outline and the spine width are set from the
+first full pass, and the outline joins the limits at freeze. Until then the figures marked
 *planned* stand as derived here.

@@ -1,6 +1,6 @@
 // Port partition: one AXI4 slave port, its command queue and buffers, and its ring node.
 module mcfe_port #(
-  parameter int CQ_DEPTH = 64
+  parameter int CQ_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -92,8 +92,8 @@ module mcfe_port #(
   // SCAN
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [16:0]  scan_in,
-  output logic [16:0]  scan_out
+  input  logic [13:0]  scan_in,
+  output logic [13:0]  scan_out
 );
 
   // INPUT REGISTERS

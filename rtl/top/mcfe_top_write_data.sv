@@ -37,7 +37,7 @@ module mcfe_top_write_data (
 
   // PULL REGISTERS: row r set at the end of A+r
   function automatic int row_of(input int port);
-    return (port < 4) ? port : 7 - port;
+    row_of = (port < 4) ? port : 7 - port;
   endfunction
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,23 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+odb::dbStringProperty_create $block max_routing_layer $max_routing_layer
+
+# SLVT is kept for repair after the tree, where a path needs it.
+set_dont_use *_ASAP7_75t_SL
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+global_connect
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,25 @@
+# FLOORPLAN
+set target_utilization 0.54   ;# cells, taps and macros over the core, with the tree and repair in
+set aspect_ratio       1.40   ;# width over height
+set growth             1.15   ;# tree and repair on the scan netlist's cell area
+set hold_buffer_area   170.0  ;# about five buffers on each active macro input
+set tap_area           80.0
+set size_step_x        0.432  ;# sites and M5 tracks
+set size_step_y        2.16   ;# rows and M4 tracks, on the die
+set rail_margin        0.54   ;# two rows between die and core
+
+# MACROS
+set pin_channel        8.0
+set macro_halo         2.0
+set axi_band           24.0   ;# AXI skid buffers, splitter and response registers east of the macros
+
+# ROUTING
+set min_routing_layer  M2
+set max_routing_layer  M6
+
+# SCAN
+set scan_core_chains   {0 1 2 3 4 5 6 7 8 9 10 11 12}
+set scan_ring_chain    13
+
+# PLACEMENT
+set place_density      0.62   ;# leaves the channels and the band between the macro rows for repair

@@ -1,0 +1,23 @@
+# FLOORPLAN
+set spine_width        40.0   ;# to be fixed from the first full pass's congestion map
+set channel_height     12.0
+set outer_strip        5.0    ;# AXI port buffers
+set edge_strip         10.0   ;# ring, scan and DRAM buffers, north and south
+set size_step_x        0.432  ;# sites and M5 tracks
+set size_step_y        2.16   ;# rows and M4 tracks
+set rail_margin        0.54
+
+# MACROS
+set macro_halo         2.0
+set pin_band           40.0   ;# reach of the south and north pin groups either side of the spine's centre
+
+# ROUTING
+set min_routing_layer  M2
+set max_routing_layer  M7
+
+# SCAN
+set scan_core_chains   {112 113 114 115 116 117 118 119 120 121 122 123}
+set scan_ring_chain    124
+
+# PLACEMENT
+set place_density      0.50
