@@ -1,0 +1,337 @@
+Model check of the port ordering rules
+======================================
+
+The port partition keeps AXI order, same-line order and write response
+order while its batch selector reorders requests for row hits. We checked
+these rules in two small Murphi models. The message model covers the
+transfers between one port, the top's arbiter and the DRAM controller. The
+pipeline model covers the command queue, the batch selector, the grant loop
+and the read return buffer cycle by cycle. Both models live in
+``model/murphi`` and run with ``make model``, which calls
+``model/murphi/run.sh``.
+
+The models found three faults or gaps in the rules as planned and confirmed
+three faults that the design review had raised. The rules below are the ones
+the models pass with, and the specification takes them over as written here.
+
+Running the models
+------------------
+
+``run.sh`` builds each model with rumur, compiles the verifier with
+``cc -O2 -mcx16`` and runs it under a limit of 300 s (``MODEL_TIME_LIMIT``).
+It exits non-zero unless every verifier finishes and reports no error. The
+generated C, the binaries and the logs go to ``build/model`` (``MODEL_BUILD``).
+A model file can be named on the command line to check a single model or a
+modified copy. An error prints the failing property, and the log holds the
+trace.
+
+Both models check the same properties.
+
+* R data of one AXI ID comes back in request order, four beats per 64-byte
+  line, with rlast on the last beat of the burst.
+* B comes in AW order per ID, after the last W beat, and only when every
+  request of the burst has been granted and its data handed to the top.
+* Data. Every write changes the line's value. A read of the same port returns
+  the newest value if its AR handshake came after the last W beat of every
+  earlier write to that line. A read of another port returns the newest value
+  if it is granted after the write's B. Any other read may return an older
+  value.
+* Messages. Read data for a slot that is not waiting, R or B with nothing
+  outstanding on its ID, W data taken by the wrong request and write data with
+  no write command waiting for it are errors.
+* Progress. At any point the masters may stop issuing. A DMA-style master
+  that holds the W data of a copy until its next read returns still sends that
+  read. From then on everything must drain, and a state that no rule changes
+  is a hang. The same step stands for a port disable.
+
+Message model
+-------------
+
+``messages.m`` has one master on one port, the arbiter, and a DRAM
+controller.
+
+* The master issues AR and AW bursts of one or two lines on two AXI IDs. A
+  burst of two lines crosses from one bank to the other. It may hold the W
+  data of a write until its next read returns.
+* The port splits AR and AW into 64-byte requests with separate read and
+  write split state, queues them, assigns a read buffer slot to each read and
+  keeps a count of ungranted and unhanded requests per write burst. Each entry
+  waits for the entry queued before it on the same line, as described under
+  the pipeline model.
+* The arbiter grants any eligible entry, so every order the selector could
+  choose is tried. A write is eligible only when its data is complete, and
+  only when the write data FIFO has room.
+* The DRAM controller holds two commands in grant order and completes them
+  in any order except that commands to one line stay in order. A write waits
+  for its data.
+* Another port's read of a line may be granted while the DRAM controller
+  still holds a write of that line, and must return the new value if the
+  write's B came first.
+
+The four beats of a DRAM return and the four R beats of a line are one step
+each, since the interface keeps them together.
+
+Pipeline model
+--------------
+
+``pipeline.m`` steps one partition and the parts of the top that it talks to
+one clock at a time. It keeps these tables as in the plan.
+
+* Entry flops with valid, line, data-complete, picked and overdue flags, an
+  age matrix, and the same-line block flag with the index of the entry waited
+  for and a flag marking the youngest entry of each line. The command word is
+  read through the pick register.
+* The request register (link) and the command behind it.
+* The write burst counts, and the write data pull.
+* The read buffer slots, with a head and tail per AXI ID, a next pointer per
+  slot and the R output register.
+* In the top, the slot counter, the arbiter input register, the grant
+  register and the open rows.
+
+A cycle does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action in the model
+   * - A (slot boundary)
+     - arbiter grants from its input register, command goes to the DRAM controller
+   * - every cycle
+     - selector picks when fewer than two commands are held, counting the pick in flight
+   * - pick + 1
+     - command word loads the link, or the register behind it
+   * - A + 1
+     - gnt_valid registered in the partition
+   * - A + 2
+     - entry freed, burst count decremented, behind moves to the link, write data pull starts
+   * - A + 3
+     - arbiter input register takes the new link, in time for A + 4
+   * - every cycle
+     - one queue write from the splitter, AR, AW and W handshakes, one read data beat, one R beat, one B
+
+The entries of one line form a chain. A new entry waits for the youngest
+queued entry of its line and becomes the youngest itself, and it is unblocked
+in the cycle that entry's grant is registered. The one exception is a read
+whose line ends in a write still without data. That read waits for nothing
+and does not join the chain. The selector picks the oldest overdue entry,
+else the oldest row hit, else the oldest entry. An entry is eligible when it
+is valid, not yet picked, not blocked and not a write without data.
+
+The age limit is modelled as one overtaking. An eligible entry that a younger
+pick overtakes becomes overdue, and an overdue entry that is overtaken again
+is an error. Other ports' grants open or close our rows at each boundary. The
+DRAM controller completes at most one command a slot.
+
+Sizes and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - message model
+     - pipeline model
+   * - AXI IDs, lines (one per bank)
+     - 2, 2
+     - 2, 2
+   * - queue entries, reserved for reads
+     - 3, 1
+     - 3, 1
+   * - read buffer slots
+     - 2
+     - 2
+   * - outstanding bursts (reads, writes, in all)
+     - 2, 2, 3
+     - 2, 2, 2
+   * - burst length
+     - 1 or 2 lines
+     - 1 or 2 lines
+   * - commands held by the DRAM controller
+     - 2
+     - 2
+   * - beats per line
+     - 4, as one step
+     - 4
+   * - state size
+     - 235 bits
+     - 378 bits
+
+Idle fields are undefined, and the IDs, lines, slots and queue entries are
+scalarsets, so symmetric states are stored once. Both runs below are from
+``run.sh`` on the 15-thread development machine while synthesis and placement
+jobs were running (load average 16 to 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - time
+   * - messages.m
+     - no error
+     - 68,854,646
+     - 269,310,522
+     - 110 s
+   * - pipeline.m
+     - no error
+     - 18,819,764
+     - 54,543,646
+     - 74 s
+
+Other runs of the same models took up to 131 s and 109 s at a load average
+near 25. The message model needs about 5.4 GB and the pipeline model about
+1.8 GB.
+
+``run.sh`` was also run on a copy of ``messages.m`` in which the DRAM
+controller may complete commands to one line out of order. It failed at once
+with "read returned stale data" and exited 1. In the trace a write of line 0
+is granted, its data handed over and its B sent, another port's read of line
+0 is granted after the B, and the controller completes the read first.
+
+What the models leave out
+-------------------------
+
+* Throughput. The models check order, data and progress, not bandwidth.
+* The token bucket, the slot table, urgency, classes and throttling. The
+  arbiter's choice is free in the models, which covers every policy.
+* Write buffer slot allocation. A queued write holds its data directly.
+* The AXI skid buffers. The pipeline model hands an accepted AR or AW to the
+  splitter at once, one cycle sooner than the plan. The W beats of a line are
+  one transfer.
+* The top's command skid buffer, dram_cmd_ready, the south write data FIFO and
+  the spine delays of read data and open-row updates.
+* Three entries of one line in the pipeline model, which needs three bursts.
+  The message model reaches it.
+* Other ports as partitions. They appear as grants and as reads of our lines.
+* Resets, clock gating, MBIST and the register ring.
+* Starvation in the message model. Only the pipeline model has the selector's
+  priority and the age limit.
+
+Counterexamples
+---------------
+
+Each fault below was found with the rule as planned, and the model passes
+with the rule that follows. The same cases are written as testbench cases in
+``tests/cases/model_counterexamples.txt``.
+
+Read held behind a write without data
+  The master sends AW for line X and holds its W data until its next read
+  returns, then sends AR for line X. The read is queued behind the write of
+  the same line and is blocked until the write is granted. The write waits for
+  its data, and the data waits for the read. Both models hang. We now require
+  that a read whose line ends in a write without complete data is queued
+  unblocked and does not join the line's chain. Such a read returns the old or
+  the new data. A read that finds a complete write, or a read, at the end of
+  its line's chain still waits for it.
+
+Splitter shared by reads and writes
+  The master sends a two-line copy (W held until its read returns), which
+  takes both entries that writes may use, then a one-line write. A splitter
+  that handles one burst at a time waits for write space with the second
+  burst, and the copy's AR is never accepted. Reads and writes are now split
+  independently, and a write burst that waits for queue space never delays
+  AR.
+
+Port disable during a copy
+  The master sends AW for a copy and holds the W data. Software disables the
+  port before the AR arrives. If the disable closes AR at once, the read is
+  never accepted, W never arrives and the port never drains. A disable now
+  closes AW at once and keeps W and AR open until every accepted write has all
+  its W data. Then it closes AR and the port drains.
+
+Queue full of writes without data
+  A two-line copy, whose W data the master holds, and a one-line write whose
+  data must follow it fill a queue of three, and the copy's read finds no
+  entry. This confirms the read reserve from the design review. Writes may
+  hold at most CQ_DEPTH minus the read reserve entries, and the reserve is at
+  least one.
+
+Picked write without data
+  The write of a copy is picked before its data arrives and sits on the link,
+  where it cannot be granted. A read picked behind it cannot leave either. This
+  confirms the data-complete flag from the design review. A write is eligible
+  only when all its data is in the write buffer. The request register then
+  never holds an incomplete write, so the top's own check of write data can
+  never stall the link.
+
+Row hits starving an older entry
+  An entry whose row is closed is overtaken by a younger row hit, just after
+  another port opened that row, and then by a second row hit. With row hits
+  first and a timeout for video entries only, nothing limits how often this
+  repeats. This confirms the age limit from the design review. Every class
+  now has an age limit, and the selector picks the oldest overdue entry before
+  any row hit.
+
+Three further cases are not faults of the plan, but the RTL can easily get
+them wrong.
+
+Block cleared by any grant of the line
+  Each entry must wait for exactly the entry that was youngest on its line
+  when it was queued. If instead any grant of the line clears the flag, a read
+  overtakes a complete write. The message model has a read and then a write of
+  line X queued, the W data sent, and a second read of X queued behind both.
+  Granting the first read clears both flags, the second read is granted before
+  the write and returns the old value although its AR came after the last W
+  beat. A read that skips every write, complete or not, fails the same way.
+
+Late update of the request register
+  If the partition updates its request register at the end of A + 3 instead
+  of A + 2, the arbiter sees the granted command again at the next boundary
+  and grants it twice. The grant loop has no spare cycle.
+
+Read buffer list emptied and refilled in one cycle
+  The last R beat of the only slot of an ID leaves in the same cycle that a
+  new read of that ID is given a slot. If the new slot is linked to the tail
+  read before the edge, it is linked behind a freed slot and never returned.
+  The new slot must become the head of the list.
+
+Decisions the specification must state
+---------------------------------------
+
+We had to decide the following, and the models check them as stated.
+
+* Same-line order within a port. Every entry waits for the youngest entry of
+  its line queued before it, except a read whose line ends in a write without
+  complete data, which waits for nothing and is not waited for. Writes to one
+  line therefore take effect in AW order.
+* Outcomes seen at the AXI port. A read returns the newest data if its AR
+  handshake is in a later cycle than the last W beat of every earlier write of
+  that line on the same port, or than the B of the write on another port.
+  Otherwise it may return the data of any of those writes or the data before
+  them. A read accepted before the AW of a write to its line may return the
+  old or the new data. Reads and writes of different ports have no other
+  order.
+* The data-complete flag of a write entry is set in the cycle after its last W
+  beat is written, before any read accepted after that beat can be picked.
+* Writes are eligible only with complete data. Incomplete writes should not
+  count toward req_urgent either, which the models do not cover.
+* Writes hold at most CQ_DEPTH minus the read reserve entries, with a reserve
+  of at least one. The reserve size beyond one is a throughput choice.
+* W data is accepted only for a queued write request without data, in AW
+  order. A write request waiting for queue space holds W back.
+* The splitter keeps separate read and write state and never lets a waiting
+  write burst stop AR.
+* Port disable closes AW at once, keeps W and AR open until every accepted
+  write has its data, then closes AR and drains.
+* Selector priority is oldest overdue, then oldest row hit, then oldest. Every
+  class has an age limit.
+* The selector picks only while fewer than two commands are held, counting
+  the one being read from the SRAM. Picked commands leave in pick order. A
+  pick in the cycle the partition takes a grant, when two are held, was also
+  checked and may be added.
+* The partition registers gnt_valid at the end of A + 1 and frees the entry,
+  decrements the burst count and reloads the request register at the end of
+  A + 2. A freed entry or read buffer slot can be reused from the next cycle.
+* Write data pulls may run back to back, one grant every slot.
+* B is sent once every request of the burst is granted and its data handed
+  to the top, oldest burst of the ID first, one B per cycle.
+* A read buffer slot is reserved at the split and returned to AXI only when
+  all four beats are in. A slot whose ID list empties and refills in one cycle
+  becomes the head.
+* We assume that the DRAM controller keeps same-address order among the
+  commands it has accepted, including a write whose data has not arrived, and
+  returns the four beats of a tag back to back. The data checks fail without
+  the first assumption.
