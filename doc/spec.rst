@@ -91,9 +91,19 @@ cycles.
 
 A write becomes complete when the last W beat that falls in its line has been
 written to the write buffer. Writes may hold at most CQ_DEPTH minus 8 entries,
-so that writes waiting for their data cannot shut reads out of the queue. A
-DMA master that holds its W data until a read returns therefore cannot hang the
-port.
+so that writes waiting for their data cannot shut reads out of the queue.
+
+A DMA master may hold its W data until a read returns, and the read can be of
+the very line that the waiting write targets. The model check of the ordering
+rules (*Model check of the port ordering rules*) found that a read blocked behind such
+a write hangs the port. A read whose youngest older entry of its line is a
+write without complete data is therefore queued unblocked. It does not become
+the line's youngest entry, so a later write of the line still waits for the
+earlier write, and write order on the line is kept. The read may see the line
+before or after those writes, which AXI allows for a read and a write that
+the master has not ordered by waiting for B. The same trace showed that a
+port disable must not close AR while an accepted write still waits for its W
+data, so AR closes only once every accepted burst has its data.
 
 Batch selector
 ~~~~~~~~~~~~~~

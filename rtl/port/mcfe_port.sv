@@ -135,6 +135,7 @@ module mcfe_port #(
   // AXI CHANNELS
   logic         clear;
   logic         address_allow;
+  logic         read_allow;
   logic         write_allow;
   logic         ar_valid;
   logic [50:0]  ar_data;
@@ -285,8 +286,11 @@ module mcfe_port #(
 
   // AXI ADDRESS AND WRITE DATA
   // AW and AR open only with the configuration loaded, the port enabled and no
-  // sleep handshake. W stays open for the bursts already accepted.
+  // sleep handshake. W stays open for the bursts already accepted, and so does
+  // AR after a disable: a copying master may hold its W data until a read of
+  // its source returns.
   assign address_allow = core_rst_n & loaded & enabled & ~sleep_request & ~sleep_ack & ~bist_select;
+  assign read_allow    = core_rst_n & loaded & (enabled | (w_bursts != 6'd0)) & ~sleep_request & ~sleep_ack & ~bist_select;
   assign aw_push       = axi_awvalid & axi_awready;
   assign w_last_push   = axi_wvalid & axi_wready & axi_wlast;
   assign w_bursts_next = w_bursts + 6'(aw_push) - 6'(w_last_push);
@@ -304,7 +308,7 @@ module mcfe_port #(
   mcfe_port_skid #(.WIDTH(51)) u_ar_skid (
     .clk       (clk),
     .clear     (clear),
-    .allow     (address_allow),
+    .allow     (read_allow),
     .in_valid  (axi_arvalid),
     .in_ready  (axi_arready),
     .in_data   ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}),

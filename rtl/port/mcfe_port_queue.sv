@@ -79,6 +79,7 @@ module mcfe_port_queue #(
   logic [DEPTH-1:0] free_onehot;
   logic [DEPTH-1:0] line_match;
   logic             insert_blocked;
+  logic             insert_bypass;
   logic [5:0]       insert_blocker;
   logic [7:0]       unit_next;
   logic [15:0]      groups_passed;   // groups checked so far in this unit
@@ -138,6 +139,11 @@ module mcfe_port_queue #(
     end
     insert_blocked = |line_match;
   end
+
+  // A read behind a write of its line that still waits for data is queued
+  // unblocked and outside the line's chain. Its master may hold that data
+  // until this read returns, so blocking it would hang the port.
+  assign insert_bypass = ~insert_write & |(line_match & entry_write & ~complete);
 
   // TIME STAMP
   // The stamp is the unit of the entry's first timer check after its write,
@@ -220,8 +226,8 @@ module mcfe_port_queue #(
       if (insert_onehot[i]) begin
         picked[i]   <= 1'b0;
         complete[i] <= ~insert_write;
-        blocked[i]  <= insert_blocked;
-        tail[i]     <= 1'b1;
+        blocked[i]  <= insert_blocked & ~insert_bypass;
+        tail[i]     <= ~insert_bypass;
         hit[i]      <= insert_hit;
         urgent[i]   <= 1'b0;
         overdue[i]  <= 1'b0;
@@ -236,7 +242,7 @@ module mcfe_port_queue #(
         if (grant && entry_blocker[i] == link_index) begin
           blocked[i] <= 1'b0;
         end
-        if (line_match[i] && insert_valid) begin
+        if (line_match[i] && insert_valid && !insert_bypass) begin
           tail[i] <= 1'b0;
         end
         if (prescaler == 4'(i / LANES)) begin
