@@ -178,7 +178,7 @@ so several narrow beats to one line become one request.
 
 * ``awready`` and ``arready`` are low while the port is in core reset, until
   the configuration has been loaded after a core reset, while the port is
-  disabled, while its clock is stopped or a sleep handshake is in progress,
+  disabled (``arready`` only once every accepted write burst has its data), while its clock is stopped or a sleep handshake is in progress,
   and while the splitter or the queue has no room.
 * ``wready`` is high only for a burst whose AW has been accepted. W beats of
   accepted bursts are taken even after the port has been disabled.
@@ -220,12 +220,20 @@ The batch selector of a port picks, among the entries that may leave:
 3. else the oldest entry.
 
 An entry may leave unless it is a write whose data is not complete, or it is
-blocked by an older entry of the same port to the same line. A port queues
-its line requests in the order of their address handshakes, but a write line
-may wait for room behind earlier write lines whose W data has not all arrived.
-A single-line write whose AW handshake comes 16 cycles or more before the AR
-of a read of that line, while no other write of the port waits for W data, is
-therefore older than the read, whether or not its own data has arrived.
+blocked by an older entry of the same port to the same line. The splitter
+keeps reads and writes apart, so a write line that waits for room or for its
+W data never holds back a read. Within each direction a port queues its line
+requests in the order of their address handshakes.
+
+A read of a line whose youngest older entry in the port is a write still
+waiting for its W data is the one exception. It is queued unblocked and
+outside the line's order, because a master may hold that W data until the
+read returns. Such a read may return the line as it was before that write or
+after it, and after any later write of the line. A read queued after the last
+W beat of every earlier write of its line returns the newest data. A
+single-line write whose AW handshake comes 16 cycles or more before the AR of
+a read of that line, while no other write of the port waits for W data, is
+therefore older than the read.
 Writes can fill at most ``CQ_DEPTH`` minus 8 entries, so reads always find
 room. A row is open in
 a bank from the grant of a request to that row until a grant to another row of
@@ -391,9 +399,10 @@ Port disable, clock stop and wake
 ---------------------------------
 
 Clearing a port's bit in ``PORT_ENABLE`` (and updating) disables it in order.
-The port drops ``awready`` and ``arready``, takes the remaining W beats of the
-bursts it has accepted, drains its queue and buffers through the normal
-grants, returns every R and B, and raises ``port_idle``. The top then stops
+The port drops ``awready`` at once. It keeps ``arready`` until every burst it
+has accepted has all its W beats, because a copying master may hold its W data
+until a read returns, and then drops it. It drains its queue and buffers
+through the normal grants, returns every R and B, and raises ``port_idle``. The top then stops
 its clock. Setting the bit again restarts the clock and the port raises its
 readies.
 

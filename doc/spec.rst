@@ -126,10 +126,11 @@ SRAM, since hold buffers there would sit in the func setup path.
 
 The partition keeps two picked commands, one in the link request register and
 one behind it, so that it can win consecutive slots. They leave in the order
-they were picked. ``req_urgent`` is the OR of the urgent flags of all entries,
-so the commands ahead of an expired video entry drain at urgent priority. A
-video write that is still waiting for its data counts as well. Overdue entries
-of other classes do not raise ``req_urgent``.
+they were picked. ``req_urgent`` is the OR of the urgent flags of the entries
+that may leave, so the commands ahead of an expired video entry drain at urgent
+priority. A video write that is still waiting for its data does not count,
+since no grant could serve it. Overdue entries of other classes do not raise
+``req_urgent``.
 
 Open-row table
 ~~~~~~~~~~~~~~

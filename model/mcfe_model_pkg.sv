@@ -95,6 +95,7 @@ package mcfe_model_pkg;
     bit         issued;
     longint     issue_cycle;     // first cycle of dram_cmd_valid
     bit [7:0]   tag;
+    bit         urgent;          // dram_cmd_urgent of its command
     bit         snapshot_valid;
     bit [511:0] snapshot;
     int         beats_returned;
@@ -277,6 +278,7 @@ package mcfe_model_pkg;
     bit [15:0]  beat_mask[$];
     int         beat_count;
     Segment     tag_owner[256];
+    Segment     unreturned[$];       // read lines executed and not yet returned
     bit [511:0] memory[line_t];
 
     // counts
@@ -288,6 +290,7 @@ package mcfe_model_pkg;
     longint     max_read_latency;
     Segment     issue_log[$];
     bit         keep_log;
+    longint     cmd_hold_cycle;          // last cycle the controller held a command back
 
     function new();
       foreach (port_type[port]) port_type[port] = 2;
@@ -295,6 +298,7 @@ package mcfe_model_pkg;
       errors = 0;
       first_error = "";
       max_read_latency = 0;
+      cmd_hold_cycle = -1;
     endfunction
 
     function void fail(string message);
@@ -350,6 +354,7 @@ package mcfe_model_pkg;
       burst = read_order[port][id][0];
       beat = burst.r_received;
       segment = burst.segments[burst.beat_segment[beat]];
+      if (beat == segment.first_beat) take_snapshot(port, segment, data, burst.beat_address[beat]);
       if (!segment.snapshot_valid) begin
         fail($sformatf("port %0d R beat %0d of %s before its line %h was read from DRAM", port, beat, burst.describe(), segment.line));
       end else begin
@@ -365,11 +370,42 @@ package mcfe_model_pkg;
       segment.beats_returned++;
       r_beats[port]++;
       r_lock[port] = (beat == segment.last_beat) ? -1 : int'(id);
+      if (beat == segment.last_beat)
+        foreach (unreturned[index])
+          if (unreturned[index] == segment) begin
+            unreturned.delete(index);
+            break;
+          end
       if (burst.r_received == burst.length) begin
         burst.done = 1'b1;
         burst.done_cycle = cycle;
         void'(read_order[port][id].pop_front());
         outstanding[port]--;
+      end
+    endfunction
+
+    // Reads of one line from one port may reach DRAM in either order, and commands are paired with the
+    // oldest waiting read of their line. At the first beat, a read whose snapshot does not hold its data
+    // takes the matching snapshot of another read of the port and line that has returned nothing yet.
+    function void take_snapshot(int port, Segment segment, bit [127:0] data, bit [31:0] address);
+      int offset;
+      offset = int'(address[5:4]) * 128;
+      if (segment.snapshot_valid && segment.snapshot[offset +: 128] === data) return;
+      foreach (unreturned[index]) begin
+        Segment other;
+        other = unreturned[index];
+        if (other != segment && other.burst.port == port && other.line == segment.line && other.snapshot_valid &&
+            other.beats_returned == 0 && other.snapshot[offset +: 128] === data) begin
+          bit [511:0] swapped;
+          bit valid;
+          swapped = other.snapshot;
+          valid = segment.snapshot_valid;
+          other.snapshot = segment.snapshot;
+          other.snapshot_valid = valid;
+          segment.snapshot = swapped;
+          segment.snapshot_valid = 1'b1;
+          return;
+        end
       end
     endfunction
 
@@ -386,6 +422,15 @@ package mcfe_model_pkg;
       if (burst.id != id) fail($sformatf("port %0d B with ID %0d, the oldest write is %s", port, id, burst.describe()));
       if (burst.w_sent != burst.length)
         fail($sformatf("port %0d B of %s after %0d of its W beats", port, burst.describe(), burst.w_sent));
+
+      // A granted line reaches a free command channel seven cycles or more before its data has left the port.
+      if (cmd_hold_cycle < burst.accept_cycle) begin
+        foreach (burst.segments[index]) begin
+          if (!burst.segments[index].issued)
+            fail($sformatf("port %0d B of %s before its line %h was granted", port, burst.describe(),
+                           burst.segments[index].line));
+        end
+      end
       foreach (burst.segments[index]) begin
         Segment segment = burst.segments[index];
         if (!segment.issued) b_pending[segment.line].push_back(segment);
@@ -400,7 +445,7 @@ package mcfe_model_pkg;
     // DRAM COMMANDS
 
     function void dram_command(bit write, bit [3:0] bank, bit [16:0] row, bit [4:0] column, bit [1:0] command_class,
-                               bit [7:0] tag, longint valid_start);
+                               bit urgent, bit [7:0] tag, longint valid_start);
       line_t line;
       int port;
       Segment segment;
@@ -444,6 +489,7 @@ package mcfe_model_pkg;
         segment.issued = 1'b1;
         segment.issue_cycle = valid_start;
         segment.tag = tag;
+        segment.urgent = urgent;
         if (keep_log) issue_log.push_back(segment);
         if (command_class != segment.expected_class)
           fail($sformatf("DRAM command of %s line %h has class %0d, expected %0d", segment.burst.describe(), line,
@@ -534,6 +580,7 @@ package mcfe_model_pkg;
         end else if (command.segment != null) begin
           command.segment.snapshot = line_value(command.line);
           command.segment.snapshot_valid = 1'b1;
+          unreturned.push_back(command.segment);
         end
         void'(in_order.pop_front());
       end
@@ -551,6 +598,7 @@ package mcfe_model_pkg;
       foreach (outstanding[port]) outstanding[port] = 0;
       b_pending.delete();
       in_order.delete();
+      unreturned.delete();
       write_unpaired.delete();
       beat_data.delete();
       beat_mask.delete();

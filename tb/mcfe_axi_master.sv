@@ -42,6 +42,7 @@ module mcfe_axi_master #(
   logic   r_ready_q = 1'b0;
   logic   b_ready_q = 1'b0;
   longint cycle = 0;
+  longint w_pending_cycle = 0;
   Burst   aw_burst;
   Burst   ar_burst;
   Burst   w_bursts[$];
@@ -96,7 +97,10 @@ module mcfe_axi_master #(
     end else begin
 
       // ADDRESS READIES WHILE FORBIDDEN
-      if (control.forbid_address && (awready || arready))
+      // A disabled port keeps arready until its accepted writes have their data, and the registered
+      // ready needs two cycles to fall after the last W beat.
+      if (w_bursts.size() != 0) w_pending_cycle = cycle;
+      if (control.forbid_address && (awready || (arready && cycle > w_pending_cycle + 2)))
         board.fail($sformatf("port %0d raised %s while it may not take an address", PORT, awready ? "awready" : "arready"));
 
       // WRITE ADDRESS

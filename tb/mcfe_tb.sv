@@ -37,8 +37,12 @@ module mcfe_tb;
   localparam bit [1:0] RING_WRITE = 2'd1;
   localparam bit [1:0] RING_READ = 2'd2;
 
-  // Beats in March C- with two backgrounds over the 128 words of the largest macro
-  localparam int MARCH_MINIMUM = 10 * 128 * 2;
+  // Wait 8, clear 1, March C- with two backgrounds over 128 words, drain 8, flush 8
+  localparam int MARCH_CYCLES = 8 + 1 + 10 * 128 * 2 + 8 + 8;
+
+  // QUEUE
+  localparam int QUEUE_DEPTH = 32;
+  localparam int WRITE_ENTRIES = QUEUE_DEPTH - 8;
 
   // CLOCKS AND RESETS
   real  period_ns = 1.25;
@@ -109,7 +113,7 @@ module mcfe_tb;
   logic [15:0]  ring_in_data;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
-  logic [144:0] scan_out;
+  logic [124:0] scan_out;
 
   mcfe_top dut (
     `MCFE_AXI_PORT(0),
@@ -151,7 +155,7 @@ module mcfe_tb;
     .ring_out_data   (ring_out_data),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (145'd0),
+    .scan_in         (125'd0),
     .scan_out        (scan_out)
   );
 
@@ -245,6 +249,7 @@ module mcfe_tb;
   int        feed_ids = 4;
   longint    commands_accepted = 0;
   longint    reset_end_cycle = 0;
+  bit        watch_sleep_readies = 1'b0;
 
   typedef struct {
     bit [1:0]  operation;
@@ -284,10 +289,11 @@ module mcfe_tb;
         if (dram_cmd_valid && (!cmd_was_valid || cmd_was_taken)) cmd_valid_start = board.cycle;
         if (dram_cmd_valid && dram_cmd_ready) begin
           board.dram_command(dram_cmd_write, dram_cmd_bank, dram_cmd_row, dram_cmd_col, dram_cmd_class,
-                             dram_cmd_tag, cmd_valid_start);
+                             dram_cmd_urgent, dram_cmd_tag, cmd_valid_start);
           commands_accepted++;
         end
         cmd_held = dram_cmd_valid && !dram_cmd_ready;
+        if (cmd_held) board.cmd_hold_cycle = board.cycle;
         cmd_held_fields = {dram_cmd_write, dram_cmd_bank, dram_cmd_row, dram_cmd_col, dram_cmd_class, dram_cmd_tag};
         cmd_was_valid = dram_cmd_valid;
         cmd_was_taken = dram_cmd_valid && dram_cmd_ready;
@@ -301,6 +307,10 @@ module mcfe_tb;
 
         // READ DATA READY
         if (reset_high_cycles > 64 && !dram_rd_ready) board.fail("dram_rd_ready low outside core reset");
+
+        // READIES IN A SLEEP HANDSHAKE
+        if (watch_sleep_readies && wready[6] && !arready[6] && masters[6].ar_queue.size() == 0 && !arvalid[6])
+          board.fail("port 6 wready high while its arready is low for a sleep handshake");
       end else begin
         reset_high_cycles = 0;
         reset_low_cycles++;
@@ -739,6 +749,60 @@ module mcfe_tb;
     end
     $display("FIGURE read_issue_latency_cycles %0d", worst);
     if (worst > 12) board.fail($sformatf("read issue latency %0d cycles above 12", worst));
+
+    urgency_timing();
+  endtask
+
+  // URGENCY TIMING
+  // The write queued behind ten held reads is picked next only once urgent. The first two rounds start
+  // half a 128-cycle period apart so that they meet other unit timer values.
+  task automatic urgency_timing();
+    localparam int TIMEOUT = 12;
+    int ages[3];
+    ages = '{16 * TIMEOUT - 64, 16 * TIMEOUT - 64, 16 * TIMEOUT + 32};
+    queue_write(1, PORT_TYPE, 16'd1);
+    queue_write(1, READ_TIMEOUT, 16'd255);
+    queue_write(1, WRITE_TIMEOUT, 16'(TIMEOUT));
+    queue_write(1, AGE_LIMIT, 16'd0);
+    ring_flush();
+    update(1);
+    foreach (ages[round]) begin
+      Burst early[$];
+      Burst reads[$];
+      Burst timed;
+
+      // reads held behind the command channel
+      dram.cmd_stall = 1'b1;
+      for (int index = 0; index < 3; index++) early.push_back(read(0, 6'd0, at(3600 + 32 * round + index, index, 0), 4, 4));
+      step(40);
+      for (int index = 0; index < 10; index++)
+        reads.push_back(read(0, 6'd1, at(3604 + 32 * round + index, (index + 3) % 16, 1), 4, 4));
+      wait_accepted(reads, 200, "reads held for the urgency case");
+      step(8);
+
+      // timed write
+      while (board.cycle % 128 != 64 * (round % 2)) @(posedge clk);
+      timed = write(0, 6'd2, at(3620 + 32 * round, 15, 2), 4, 4);
+      while (!timed.accepted) @(posedge clk);
+      while (board.cycle - timed.accept_cycle < longint'(ages[round])) @(posedge clk);
+      dram.cmd_stall = 1'b0;
+      wait_done(timed, 1000, "timed video write");
+      foreach (reads[index]) wait_done(reads[index], 1000, "read held for the urgency case");
+      if (ages[round] < 16 * TIMEOUT) begin
+        foreach (reads[index])
+          if (timed.segments[0].issue_cycle < reads[index].segments[0].issue_cycle)
+            board.fail($sformatf("video write issued ahead of an older read, urgent before its %0d-unit timeout", TIMEOUT));
+      end else if (timed.segments[0].issue_cycle > reads[2].segments[0].issue_cycle) begin
+        board.fail($sformatf("video write queued %0d cycles before the channel was freed was not urgent, timeout %0d units",
+                             ages[round], TIMEOUT));
+      end
+    end
+    queue_write(1, PORT_TYPE, 16'd2);
+    queue_write(1, READ_TIMEOUT, 16'd16);
+    queue_write(1, WRITE_TIMEOUT, 16'd16);
+    queue_write(1, AGE_LIMIT, 16'd64);
+    ring_flush();
+    update(1);
   endtask
 
   // MBIST
@@ -776,31 +840,36 @@ module mcfe_tb;
     wait_done(held, 3000, "write burst of a disabled port");
     wait_port_status(16'h00ff, 16'hffff, "ports disabled and drained");
 
-    // march test
-    update(TOP, 16'd3);
-    ring_read(TOP, TOP_STATUS, status);
-    polls = 0;
-    while (!status[2] && polls < 30) begin
-      update(TOP);
+    // march test, twice, the second starting from the state the first left
+    for (int march_run = 0; march_run < 2; march_run++) begin
+      update(TOP, 16'd3);
       ring_read(TOP, TOP_STATUS, status);
-      polls++;
-    end
-    $display("mbist: STATUS %h after %0d polls", status, polls);
-    if (!status[2]) board.fail("MBIST did not report done");
-    if (status[3]) board.fail("MBIST start refused with every port disabled and idle");
-    if (status[4]) board.fail("MBIST reports a failing macro");
-    if (status[1]) board.fail("MBIST still running after done");
-    ring_read(TOP, MBIST_CYCLES, march);
-    $display("FIGURE march_cycles %0d", march);
-    if (march > 20000) board.fail($sformatf("march took %0d cycles, above 20000", march));
-    if (march < MARCH_MINIMUM) board.fail($sformatf("march took %0d cycles, fewer than its %0d operations", march, MARCH_MINIMUM));
-    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
-    for (int port = 0; port < PORTS; port++) queue_read(port + 1, BIST_FAIL);
-    ring_flush();
-    for (int port = 0; port < PORTS; port++) begin
-      $display("mbist: port %0d BIST_FAIL %b", port, batch_results[port][5:0]);
-      for (int macro = 0; macro < 6; macro++)
-        if (batch_results[port][macro]) board.fail($sformatf("port %0d macro %0d fails the march", port, macro));
+      polls = 0;
+      while (!status[2] && polls < 30) begin
+        update(TOP);
+        ring_read(TOP, TOP_STATUS, status);
+        polls++;
+      end
+      $display("mbist: STATUS %h after %0d polls", status, polls);
+      if (!status[2]) board.fail("MBIST did not report done");
+      if (status[3]) board.fail("MBIST start refused with every port disabled and idle");
+      if (status[4]) board.fail("MBIST reports a failing macro");
+      if (status[1]) board.fail("MBIST still running after done");
+      ring_read(TOP, MBIST_CYCLES, march);
+      if (march_run == 0) $display("FIGURE march_cycles %0d", march);
+      if (march > 20000) board.fail($sformatf("march took %0d cycles, above 20000", march));
+      if (march != MARCH_CYCLES) board.fail($sformatf("march %0d took %0d cycles, expected %0d", march_run, march, MARCH_CYCLES));
+      update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+      for (int port = 0; port < PORTS; port++) queue_read(port + 1, BIST_FAIL);
+      for (int port = 0; port < PORTS; port++) queue_read(port + 1, NODE_STATUS);
+      ring_flush();
+      for (int port = 0; port < PORTS; port++) begin
+        $display("mbist: port %0d BIST_FAIL %b", port, batch_results[port][5:0]);
+        for (int macro = 0; macro < 6; macro++)
+          if (batch_results[port][macro]) board.fail($sformatf("port %0d macro %0d fails march %0d", port, macro, march_run));
+        if (batch_results[PORTS + port] != 16'h0002)
+          board.fail($sformatf("disabled and drained port %0d STATUS %h, expected idle", port, batch_results[PORTS + port]));
+      end
     end
 
     // traffic again
@@ -887,6 +956,25 @@ module mcfe_tb;
     feeding = 1'b1;
     step(900);
     feeding = 1'b0;
+
+    // long core reset
+    // Every node owes a boot load from early in the reset and the core cannot load before it ends, so
+    // STATUS[0] must stay set.
+    wait_quiet(4000, "traffic before a long core reset");
+    fork
+      pulse_core_reset(2200);
+      begin
+        step(120);
+        for (int round = 0; round < 8; round++)
+          for (int node = 0; node < 9; node++) queue_read(node, (node == TOP) ? TOP_STATUS : NODE_STATUS);
+        ring_flush();
+        foreach (batch_results[index])
+          if (!batch_results[index][0])
+            board.fail($sformatf("node %0d STATUS %h in core reset, its handshake finished without a load",
+                                 index % 9, batch_results[index]));
+      end
+    join
+    wait_handshakes();
   endtask
 
   // RING RESET
@@ -899,6 +987,10 @@ module mcfe_tb;
     bit acknowledged;
     bit lost;
     string outcome;
+
+    // configuration registers at their reset values
+    register_sweep(1'b0);
+
     queue_write(3, PORT_TYPE, 16'd1);
     queue_write(TOP, PORT_ENABLE, 16'h007f);
     queue_write(TOP, THRESHOLD, 16'h2020);
@@ -974,6 +1066,49 @@ module mcfe_tb;
     feeding = 1'b1;
     step(500);
     feeding = 1'b0;
+
+    // a distinct value in every configuration register, read back after all the writes
+    register_sweep(1'b1);
+  endtask
+
+  // REGISTER SWEEP
+  // The values stay in the ring registers, since no update follows them.
+  function automatic bit [15:0] sweep_value(int node, bit [7:0] address);
+    bit [15:0] value;
+    value = 16'h5a00 + 16'(node * 17 + int'(address) * 5 + 3);
+    if (node == TOP && address == PORT_ENABLE) value = ring_value[TOP][PORT_ENABLE];
+    if (node != TOP && address == PORT_TYPE) value = 16'(node % 2);
+    if (node != TOP && address == CREDIT_MAX) value = 16'(1 + node % 7);
+    return value & register_mask(node, address);
+  endfunction
+
+  task automatic register_sweep(input bit write_values);
+    bit [7:0] addresses[$];
+    int nodes[$];
+    for (int node = 0; node < 9; node++) begin
+      for (int address = 0; address < 9; address++) begin
+        if (node == TOP && address >= TOP_CONTROL) continue;
+        if (node != TOP && address >= NODE_CONTROL) continue;
+        nodes.push_back(node);
+        addresses.push_back(8'(address));
+      end
+    end
+    for (int slot = 0; slot < 64; slot += 9) begin
+      nodes.push_back(TOP);
+      addresses.push_back(SLOT + 8'(slot));
+    end
+    // Highest address first, so that each register sees writes to the others after its own.
+    if (write_values) begin
+      for (int index = nodes.size() - 1; index >= 0; index--)
+        queue_write(nodes[index], addresses[index], sweep_value(nodes[index], addresses[index]));
+      ring_flush();
+    end
+    foreach (nodes[index]) queue_read(nodes[index], addresses[index]);
+    ring_flush();
+    foreach (nodes[index])
+      if (batch_results[index] != ring_value[nodes[index]][addresses[index]])
+        board.fail($sformatf("node %0d register %h reads %h, expected %h", nodes[index], addresses[index],
+                             batch_results[index], ring_value[nodes[index]][addresses[index]]));
   endtask
 
   // BACKPRESSURE
@@ -1102,7 +1237,182 @@ module mcfe_tb;
     void'(read(6, 6'd0, 32'h0001_2000, 256, 4));
     wait_quiet(6000, "narrow and WRAP bursts");
     $display("ordering: %0d narrow, WRAP and unaligned shapes written and read back", shapes);
+
+    byte_bursts();
+
+    // pick order with known open rows, all ports at once
+    queue_write(TOP, THROTTLE_ENABLE, 16'h00ff);
+    ring_flush();
+    update(TOP);
+    for (int trial = 0; trial < 16; trial++) row_order_trial(trial, 1'b0);
+    for (int trial = 0; trial < 2; trial++) row_order_trial(trial, 1'b1);
+    same_line_chain();
+    queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
+    ring_flush();
+    update(TOP);
   endtask
+
+  // BYTE BURSTS
+  task automatic byte_bursts();
+    for (int port = 0; port < PORTS; port++) begin
+      Burst written;
+      Burst copy;
+      Burst whole;
+      written = write(port, 6'd1, at(2950 + port, port, 3) + 32'd5, 200, 0);
+      copy = read((port + 1) % PORTS, 6'd2, at(2950 + port, port, 3) + 32'd5, 200, 0);
+      copy.after = written;
+      whole = read(port, 6'd3, at(2950 + port, port, 3), 256, 0);
+      whole.after = written;
+    end
+    wait_quiet(6000, "byte bursts");
+  endtask
+
+  // GRANT HOLD
+  // With every port throttled, zero free entries hold all best-effort grants.
+  task automatic hold_grants(input bit hold);
+    dram.force_free_rd = hold ? 0 : -1;
+    dram.force_free_wr = hold ? 0 : -1;
+    step(8);
+  endtask
+
+  task automatic wait_accepted(input Burst bursts[$], input int limit, input string what);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1'b1;
+      foreach (bursts[index]) if (!bursts[index].accepted) all = 1'b0;
+    end while (!all && waited < limit);
+    foreach (bursts[index])
+      if (!bursts[index].accepted) board.fail($sformatf("%s: %s not taken after %0d cycles", what, bursts[index].describe(), limit));
+  endtask
+
+  function automatic void check_issue_order(Segment order[$], string what);
+    for (int index = 1; index < order.size(); index++) begin
+      if (!order[index].issued || !order[index - 1].issued) continue;
+      if (order[index].issue_cycle <= order[index - 1].issue_cycle)
+        board.fail($sformatf("%s: line %h of %s issued at %0d, not after line %h of %s at %0d", what,
+                             order[index].line, order[index].burst.describe(), order[index].issue_cycle,
+                             order[index - 1].line, order[index - 1].burst.describe(), order[index - 1].issue_cycle));
+    end
+  endfunction
+
+  // PICK ORDER
+  // With merged set, the younger read's row is opened by the grant of the first picked read, in the
+  // cycle that grant frees a slot.
+  task automatic row_order_trial(input int trial, input bit merged);
+    Burst openers[$];
+    Burst queued[$];
+    Segment order[PORTS][$];
+    for (int port = 0; port < PORTS; port++) begin
+      int bank;
+      int row;
+      bank = (trial + port) % 16;
+      row = 400 + 16 * ((trial + 16 * int'(merged)) * PORTS + port);
+      openers.push_back(read(port, 6'd0, at(row + int'(merged), bank, 0), 4, 4));
+    end
+    foreach (openers[index]) wait_done(openers[index], 1000, "row opener");
+    hold_grants(1'b1);
+
+    // two picked reads, older closed rows, a younger open row
+    for (int port = 0; port < PORTS; port++) begin
+      int bank;
+      int other;
+      int row;
+      Burst first;
+      Burst second;
+      Burst extras[$];
+      Burst closed;
+      Burst open;
+      bank = (trial + port) % 16;
+      other = (bank + 8) % 16;
+      row = 400 + 16 * ((trial + 16 * int'(merged)) * PORTS + port);
+      first = read(port, 6'd1, merged ? at(row, bank, 2) : at(row + 2, other, 1), 4, 4);
+      second = read(port, 6'd1, at(row + 3, other, 2), 4, 4);
+      for (int extra = 0; extra < 1 + (trial + port) % 3; extra++)
+        extras.push_back(read(port, 6'd1, at(row + 4 + extra, other, 3 + extra), 4, 4));
+      closed = read(port, 6'd1, at(row + 9, bank, 4), 4, 4);
+      open = read(port, 6'd1, at(row, bank, 1), 4, 4);
+      order[port].push_back(first.segments[0]);
+      order[port].push_back(second.segments[0]);
+      order[port].push_back(open.segments[0]);
+      foreach (extras[index]) order[port].push_back(extras[index].segments[0]);
+      order[port].push_back(closed.segments[0]);
+      queued.push_back(first);
+      queued.push_back(second);
+      foreach (extras[index]) queued.push_back(extras[index]);
+      queued.push_back(closed);
+      queued.push_back(open);
+    end
+    wait_accepted(queued, 400, "pick order");
+    step(24);
+
+    // release and compare
+    hold_grants(1'b0);
+    foreach (queued[index]) wait_done(queued[index], 1500, "pick order");
+    for (int port = 0; port < PORTS; port++)
+      check_issue_order(order[port], $sformatf("%s row hit, trial %0d, port %0d", merged ? "merged" : "table", trial, port));
+  endtask
+
+  // SAME-LINE CHAIN
+  task automatic same_line_chain();
+    Burst held[PORTS];
+    Burst first_read[PORTS];
+    Burst writes[PORTS][$];
+    Burst all[$];
+    hold_grants(1'b1);
+    for (int port = 0; port < PORTS; port++) begin
+      bit [31:0] line;
+      line = at(2900 + port, port, 7);
+      for (int plug = 0; plug < port % 3; plug++) all.push_back(read(port, 6'd0, at(2910 + port, (port + 8) % 16, plug), 4, 4));
+      writes[port].push_back(write(port, 6'd1, line, 4, 4, 2'd1, 40));
+      writes[port].push_back(write(port, 6'd2, line, 4, 4, 2'd1, 40));
+      all.push_back(writes[port][0]);
+      all.push_back(writes[port][1]);
+    end
+    wait_accepted(all, 300, "same-line writes");
+    step(16);
+    for (int port = 0; port < PORTS; port++) begin
+      first_read[port] = read(port, 6'd3, at(2900 + port, port, 7), 4, 4);
+      all.push_back(first_read[port]);
+    end
+    wait_accepted(all, 300, "same-line read");
+    for (int port = 0; port < PORTS; port++) begin
+      held[port] = write(port, 6'd4, at(2900 + port, port, 7), 4, 4, 2'd1, 40);
+      held[port].w_pause = 0;
+      all.push_back(held[port]);
+    end
+    wait_accepted(all, 300, "write without data");
+    step(24);
+    hold_grants(1'b0);
+    step(200);
+    for (int port = 0; port < PORTS; port++) held[port].w_release = 1'b1;
+    foreach (all[index]) wait_done(all[index], 2000, "same-line chain");
+    for (int port = 0; port < PORTS; port++) begin
+      Burst applied[$];
+      applied = writes[port];
+      if (read_value(first_read[port]) != written_value(first_read[port].segments[0].line, applied))
+        board.fail($sformatf("port %0d: read behind two writes of its line does not return the second", port));
+    end
+  endtask
+
+  function automatic bit [511:0] read_value(Burst burst);
+    return {burst.rdata[3], burst.rdata[2], burst.rdata[1], burst.rdata[0]};
+  endfunction
+
+  function automatic bit [511:0] written_value(line_t line, Burst writes[$]);
+    bit [511:0] value;
+    value = initial_line(line);
+    foreach (writes[index])
+      foreach (writes[index].segments[part])
+        if (writes[index].segments[part].line == line)
+          for (int lane = 0; lane < 64; lane++)
+            if (writes[index].segments[part].strobe[lane])
+              value[lane*8 +: 8] = writes[index].segments[part].data[lane*8 +: 8];
+    return value;
+  endfunction
 
   // DISABLE, CLOCK STOP AND WAKE
 
@@ -1158,17 +1468,22 @@ module mcfe_tb;
     end
     if (arready[6]) board.fail("port 6 arready still high long after IDLE_GATE");
     $display("disable: port 6 arready fell %0d cycles after its last R beat", fall_delay);
+    // Port 6 holds no other address, so a low arready here means the sleep handshake or a stopped clock.
+    watch_sleep_readies = 1'b1;
     for (int trial = 0; trial < 16; trial++) begin
-      Burst late;
+      Burst late_read;
+      Burst late_write;
       int offset;
       offset = fall_delay - 3 + trial;
       probe = read(6, 6'd0, at(60, 6, trial), 4, 4);
       wait_done(probe, 500, "probe read");
       step(offset);
-      if (trial % 2 == 0) late = read(6, 6'(trial % 8), at(61, 6, trial), 4, 4);
-      else late = write(6, 6'(trial % 8), at(61, 6, trial), 4, 4);
-      wait_done(late, 600, $sformatf("address presented %0d cycles after the last R beat", offset));
+      late_read = read(6, 6'(trial % 8), at(61, 6, trial), 4, 4);
+      late_write = write(6, 6'((trial + 1) % 8), at(61, 7, trial), 4, 4);
+      wait_done(late_read, 600, $sformatf("read presented %0d cycles after the last R beat", offset));
+      wait_done(late_write, 600, $sformatf("write presented %0d cycles after the last R beat", offset));
     end
+    watch_sleep_readies = 1'b0;
 
     // core reset while a port is stopped, its new configuration only in the ring registers
     ring_write(TOP, PORT_ENABLE, 16'h00fb);
@@ -1308,9 +1623,11 @@ module mcfe_tb;
       if (span > 96 * 4 + 4) board.fail($sformatf("one port alone took %0d cycles for 96 lines, expected one every 4", span));
     end
 
+    credit_share();
+
     // slot table reservation
     begin
-      for (int slot = 0; slot < 64; slot += 2) queue_write(TOP, SLOT + 8'(slot), 16'h000f);
+      for (int slot = 0; slot < 64; slot++) if (slot % 4 < 2) queue_write(TOP, SLOT + 8'(slot), 16'h000f);
       ring_flush();
       update(TOP);
       feed_ports = 8'hff;
@@ -1327,16 +1644,58 @@ module mcfe_tb;
       end
       counts = "";
       foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
-      $display("qos: grants of ports 0 to 7 with port 7 reserved in every second slot:%s", counts);
+      $display("qos: grants of ports 0 to 7 with port 7 reserved in two of every four slots:%s", counts);
       if (base[7] * 100 < total * 45) board.fail($sformatf("port 7 got %0d of %0d grants with half the slots", base[7], total));
       for (int port = 0; port < 7; port++)
         if (base[port] == 0) board.fail($sformatf("port %0d got no grant beside the reservations", port));
       feeding = 1'b0;
       wait_quiet(4000, "slot table case");
-      for (int slot = 0; slot < 64; slot += 2) queue_write(TOP, SLOT + 8'(slot), 16'h0000);
+      for (int slot = 0; slot < 64; slot++) if (slot % 4 < 2) queue_write(TOP, SLOT + 8'(slot), 16'h0000);
       ring_flush();
       update(TOP);
     end
+  endtask
+
+  // CREDIT SHARE
+  task automatic credit_share();
+    int base[PORTS];
+    int total;
+    string counts;
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, CREDIT_PERIOD, (port % 4 == 0) ? 16'd4 : 16'd4095);
+      queue_write(port + 1, CREDIT_MAX, (port % 4 == 0) ? 16'd15 : 16'd1);
+    end
+    ring_flush();
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    feed_ports = 8'hff;
+    feed_write_percent = 0;
+    feed_depth = 6;
+    feeding = 1'b1;
+    step(200);
+    foreach (base[port]) base[port] = board.commands[port];
+    step(800);
+    total = 0;
+    foreach (base[port]) begin
+      base[port] = board.commands[port] - base[port];
+      total += base[port];
+    end
+    counts = "";
+    foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+    $display("qos: grants of ports 0 to 7 with credit for ports 0 and 4 only:%s", counts);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port % 4 == 0 && base[port] * 100 < total * 40)
+        board.fail($sformatf("credited port %0d got %0d of %0d grants", port, base[port], total));
+      if (port % 4 != 0 && base[port] * 100 > total * 5)
+        board.fail($sformatf("port %0d with an empty bucket got %0d of %0d grants", port, base[port], total));
+    end
+    feeding = 1'b0;
+    wait_quiet(4000, "credit case");
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, CREDIT_PERIOD, 16'd32);
+      queue_write(port + 1, CREDIT_MAX, 16'd8);
+    end
+    ring_flush();
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
   endtask
 
   // A stream of row hits of ID 1 is picked ahead of an older read of ID 2 to a closed row.
@@ -1392,6 +1751,83 @@ module mcfe_tb;
     foreach (reads[index]) wait_done(reads[index], 2000, "read beside writes without data");
     foreach (parked[index]) parked[index].w_release = 1'b1;
     wait_quiet(6000, "writes once their data comes");
+
+    // every queue entry in use, two ports at a time
+    queue_write(TOP, THROTTLE_ENABLE, 16'h00ff);
+    ring_flush();
+    update(TOP);
+    for (int pair = 0; pair < 4; pair++) fill_queue(pair, 7 - pair);
+    queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
+    ring_flush();
+    update(TOP);
+  endtask
+
+  // QUEUE FILL
+  // Each write crosses from an even bank into the next rather than taking two lines of one row, so
+  // that its second line never becomes a row hit and all lines leave oldest first.
+  localparam int FILL_READS = QUEUE_DEPTH - WRITE_ENTRIES;
+  localparam int FILL_WRITES = WRITE_ENTRIES / 2;
+
+  task automatic fill_queue(input int port_a, input int port_b);
+    Burst bursts[$];
+    Segment reads[PORTS][$];
+    Segment writes[PORTS][$];
+    int ports[2];
+    int waited;
+    bit filled;
+    ports = '{port_a, port_b};
+    hold_grants(1'b1);
+
+    // fill
+    foreach (ports[index]) begin
+      int port;
+      port = ports[index];
+      for (int line = 0; line < FILL_READS; line++) begin
+        Burst burst;
+        burst = read(port, 6'(line % 4), at(3000 + 64 * port + line, line % 16, port), 4, 4);
+        bursts.push_back(burst);
+        reads[port].push_back(burst.segments[0]);
+      end
+      for (int pair = 0; pair < FILL_WRITES; pair++) begin
+        Burst burst;
+        burst = write(port, 6'(pair % 4), at(3032 + 64 * port + pair, 2 * (pair % 8), 31), 8, 4);
+        bursts.push_back(burst);
+        writes[port].push_back(burst.segments[0]);
+        writes[port].push_back(burst.segments[1]);
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      filled = 1'b1;
+      foreach (bursts[index]) if (!bursts[index].accepted || (bursts[index].write && bursts[index].w_sent < 8)) filled = 1'b0;
+    end while (!filled && waited < 600);
+
+    // capacity
+    foreach (ports[index]) begin
+      int taken;
+      int complete;
+      taken = 0;
+      complete = 0;
+      foreach (bursts[burst])
+        if (bursts[burst].port == ports[index]) begin
+          if (!bursts[burst].write && bursts[burst].accepted) taken++;
+          if (bursts[burst].write && bursts[burst].w_sent == 8) complete++;
+        end
+      if (taken != FILL_READS || complete != FILL_WRITES)
+        board.fail($sformatf("port %0d took %0d of %0d reads and the data of %0d of %0d writes while grants were held",
+                             ports[index], taken, FILL_READS, complete, FILL_WRITES));
+    end
+    step(24);
+
+    // drain oldest first
+    hold_grants(1'b0);
+    foreach (bursts[index]) wait_done(bursts[index], 3000, "full queue");
+    foreach (ports[index]) begin
+      check_issue_order(reads[ports[index]], $sformatf("reads of a full queue, port %0d", ports[index]));
+      check_issue_order(writes[ports[index]], $sformatf("writes of a full queue, port %0d", ports[index]));
+    end
   endtask
 
   // RANDOM
