@@ -29,7 +29,7 @@ step port_function signoff run signoff/mcfe_port.toml --only lock,design,bench,m
 step top_function signoff run signoff/mcfe_top.toml --only lock,design,bench,mutants
 
 # FLOW TO GLOBAL PLACEMENT
-step port_place make place-port
+step port_place make place-port abstract-port
 step top_synth make synth-top
 
 # CONSTRAINTS BEFORE ROUTING
@@ -38,6 +38,7 @@ step top_early signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth/mc
 
 # FLOORPLAN AND SCAN PLAN
 step floorplan_check make check-floorplan
+step floorplan_check_fails make check-floorplan-fails
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
