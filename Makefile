@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 LEVELS := mcfe_port mcfe_top
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all ci bench mutants early model lib signoff clean
 

@@ -33,6 +33,7 @@ step port_place make place-port abstract-port
 step top_synth make synth-top
 
 # CONSTRAINTS BEFORE ROUTING
+step macro_liberty make lib
 step port_early signoff run signoff/mcfe_port.toml --early build/mcfe_port/place/mcfe_port.odb
 step top_early signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth/mcfe_top.v
 
