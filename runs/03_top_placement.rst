@@ -1,7 +1,7 @@
 Top placement on the partition abstracts
 ========================================
 
-Run: ``make place-top`` on commit 79d6ffa's partition views (LEF and Liberty
+Run: ``make place-top`` on commit f69eacd's partition views (LEF and Liberty
 written from the placed partition, one corner per session), eight threads.
 The partitions stand in two columns beside a 40 um spine, u_port0 to u_port3
 on the west placed MY and u_port4 to u_port7 on the east placed R0.
@@ -33,6 +33,11 @@ The channels between partitions come out at 10.8 um rather than 12, because
 the partitions sit on the 2.16 um row grid. The power grid stage takes about
 12 minutes, most of it in ``check_power_grid`` over the whole die; pdngen
 itself takes seconds.
+
+The same run on the partition views of commit 79d6ffa (the read bypass) gave
+func and mbist WNS +52.7 ps with no negative slack, shift +998.1 ps and WHS
++38.8 ps, with the same top netlist. ``make check-floorplan-top`` gives 56
+passed, 0 failed on it.
 
 Not run yet: clock tree, routing, IR. Timing rests on the partition's placed
 views with ideal clocks, so these are estimates.

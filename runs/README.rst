@@ -18,6 +18,8 @@ run stage reached                level        WNS func   TNS func   hold     ove
     read bypass RTL                                                                           core
 5   global placement             mcfe_top     +15.5 ps   0          +39.0 ps n/a        n/a   0.1411 mm2    03_top_placement.rst
                                                                                               die
+6   global placement, views of   mcfe_top     +52.7 ps   0          +38.8 ps n/a        n/a   0.1411 mm2    03_top_placement.rst
+    run 4                                                                                     die
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Pictures of the placed levels are in ``pictures/``. No run has reached the
