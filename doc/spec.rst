@@ -346,8 +346,8 @@ busy, and the acknowledge waits until it is idle again. The partition drops
 ``sleep_ack`` and may raise its readies only after ``sleep_req`` has fallen.
 
 A port is disabled in order. With ``port_enable`` low, the partition drops
-``awready`` and ``arready`` and keeps ``wready`` until all W beats of the
-bursts it has accepted have arrived. It then drains its queue and buffers
+``awready`` at once and keeps ``wready`` and ``arready`` until all W beats of
+the bursts it has accepted have arrived, then drops ``arready`` too. It then drains its queue and buffers
 through normal grants, returns all R and B responses, and reports
 ``port_idle``. Only then can the gate close. W data is not accepted ahead of
 its AW.

@@ -138,6 +138,7 @@ package mcfe_model_pkg;
     longint     accept_cycle;
     longint     done_cycle;
     int         w_sent;
+    longint     w_last_cycle;
     int         r_received;
     int         latency;
 
@@ -335,6 +336,7 @@ package mcfe_model_pkg;
 
     function void w_beat(Burst burst);
       burst.w_sent++;
+      if (burst.w_sent == burst.length) burst.w_last_cycle = cycle;
     endfunction
 
     // READ DATA
@@ -491,6 +493,9 @@ package mcfe_model_pkg;
         segment.tag = tag;
         segment.urgent = urgent;
         if (keep_log) issue_log.push_back(segment);
+        if (write && segment.burst.w_sent <= segment.last_beat)
+          fail($sformatf("DRAM write command of line %h of %s after only %0d of its W beats", line,
+                         segment.burst.describe(), segment.burst.w_sent));
         if (command_class != segment.expected_class)
           fail($sformatf("DRAM command of %s line %h has class %0d, expected %0d", segment.burst.describe(), line,
                          command_class, segment.expected_class));
@@ -630,15 +635,16 @@ package mcfe_model_pkg;
 
   // AXI MASTER SETTINGS
   class MasterControl;
-    Burst  aw_queue[$];
-    Burst  ar_queue[$];
-    int    gap_percent;          // chance of an idle cycle before an address
-    int    w_gap_percent;
-    int    rready_percent;
-    int    bready_percent;
-    bit    forbid_address;       // awready or arready high is an error
-    int    presented;            // addresses driven and not yet taken
-    Random random;
+    Burst   aw_queue[$];
+    Burst   ar_queue[$];
+    int     gap_percent;          // chance of an idle cycle before an address
+    int     w_gap_percent;
+    int     rready_percent;
+    int     bready_percent;
+    bit     forbid_address;       // awready or arready high is an error
+    int     presented;            // addresses driven and not yet taken
+    longint cycle;                // the master's own count, which not_before refers to
+    Random  random;
 
     function new(int seed);
       random = new(64'(seed));
@@ -648,6 +654,7 @@ package mcfe_model_pkg;
       bready_percent = 100;
       forbid_address = 1'b0;
       presented = 0;
+      cycle = 0;
     endfunction
 
     function int queued();

@@ -80,6 +80,7 @@ module mcfe_axi_master #(
     // Clock edges can come before the bench's initial block has built the controls
     if (control == null) control = new(PORT + 1);
     cycle++;
+    control.cycle = cycle;
 
     if (!rst_n) begin
       aw_valid_q <= 1'b0;

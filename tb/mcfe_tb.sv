@@ -44,6 +44,10 @@ module mcfe_tb;
   localparam int QUEUE_DEPTH = 32;
   localparam int WRITE_ENTRIES = QUEUE_DEPTH - 8;
 
+  // LINES OF THE MODEL CHECK CASES
+  localparam bit [31:0] LINE_X = 32'h0002_8000;   // bank 0, row 5
+  localparam bit [31:0] LINE_Y = 32'h0004_8800;   // bank 1, row 9
+
   // CLOCKS AND RESETS
   real  period_ns = 1.25;
   logic clk = 1'b0;
@@ -1152,6 +1156,9 @@ module mcfe_tb;
     bit [511:0] expected;
     int shapes;
 
+    read_behind_write_and_read();
+    list_refill();
+
     // write across the bank 15 to bank 0 boundary, the second line a row hit
     opener.push_back(read(0, 6'd0, at(5, 15, 0), 4, 4));
     opener.push_back(read(0, 6'd0, at(1, 0, 3), 4, 4));
@@ -1250,6 +1257,89 @@ module mcfe_tb;
     queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
     ring_flush();
     update(TOP);
+  endtask
+
+  // READ BEHIND A WRITE AND AN OLDER READ OF ITS LINE
+  // Ports 1 to 7 keep the channel busy, so that the three requests of port 0 meet in its queue.
+  task automatic read_behind_write_and_read();
+    Burst older;
+    Burst written;
+    Burst younger;
+    bit [511:0] old_value;
+    bit [511:0] new_value;
+    feed_ports = 8'hfe;
+    feed_banks = 16'hff00;
+    feed_write_percent = 0;
+    feed_depth = 4;
+    feeding = 1'b1;
+    step(200);
+
+    old_value = board.line_value(line_of(LINE_X));
+    older = read(0, 6'd1, LINE_X, 4, 4);
+    while (!older.accepted) @(posedge clk);
+    written = write(0, 6'd1, LINE_X, 4, 4);
+    while (written.w_sent < 4) @(posedge clk);
+    younger = read(0, 6'd0, LINE_X, 4, 4);
+    wait_done(younger, 2000, "read accepted after the last W beat of its line");
+    wait_done(older, 2000, "read accepted before a write of its line");
+    wait_done(written, 2000, "write between two reads of its line");
+    feeding = 1'b0;
+
+    new_value = overlay(old_value, line_of(LINE_X), written);
+    if (younger.done && read_value(younger) != new_value)
+      board.fail("read of ID 0 accepted after the last W beat of a write of its line did not return the new data");
+    if (older.done && read_value(older) != old_value && read_value(older) != new_value)
+      board.fail("read of ID 1 accepted before a write of its line returned neither the old nor the new data");
+    wait_quiet(4000, "streams beside the same-line case");
+    feed_ports = 8'hff;
+    feed_banks = 16'hffff;
+    feed_write_percent = 50;
+  endtask
+
+  // READ BUFFER LIST EMPTIED AND REFILLED
+  // The DRAM latency is fixed, so the first read's last R beat comes a known span after its AR. The
+  // second AR of the ID is moved across that beat, its slot taken one cycle after its handshake.
+  task automatic list_refill();
+    longint span;
+    dram.latency_min = 16;
+    dram.latency_max = 16;
+    span = 0;
+    for (int trial = -1; trial <= 8; trial++) begin
+      Burst first;
+      Burst second;
+      longint start;
+      wait_quiet(1000, "read buffer list case", 8'h01);
+      step(8);
+
+      // phase
+      @(posedge clk);
+      #(period_ns / 4.0);
+      while (board.cycle % 4 != 0) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      start = masters[0].cycle + 2;
+      first = new(0, 1'b0, 6'd3, LINE_X, 4, 4, 2'd1);
+      first.not_before = start;
+      masters[0].ar_queue.push_back(first);
+      if (trial >= 0) begin
+        second = new(0, 1'b0, 6'd3, LINE_Y, 4, 4, 2'd1);
+        second.not_before = start + span - 1 + longint'(trial - 4);
+        masters[0].ar_queue.push_back(second);
+      end
+
+      wait_done(first, 1000, "first read of an ID");
+      if (trial < 0) begin
+        span = first.done_cycle - first.accept_cycle;
+      end else begin
+        wait_done(second, 1000, "read of an ID whose list empties as it is queued");
+        if (second.accepted && first.done)
+          $display("ordering: second read of ID 3 handshake %0d cycles from the last R beat of the first",
+                   second.accept_cycle - first.done_cycle);
+      end
+    end
+    dram.latency_min = 12;
+    dram.latency_max = 20;
   endtask
 
   // BYTE BURSTS
@@ -1402,6 +1492,16 @@ module mcfe_tb;
     return {burst.rdata[3], burst.rdata[2], burst.rdata[1], burst.rdata[0]};
   endfunction
 
+  function automatic bit [511:0] overlay(bit [511:0] value, line_t line, Burst burst);
+    bit [511:0] result;
+    result = value;
+    foreach (burst.segments[part])
+      if (burst.segments[part].line == line)
+        for (int lane = 0; lane < 64; lane++)
+          if (burst.segments[part].strobe[lane]) result[lane*8 +: 8] = burst.segments[part].data[lane*8 +: 8];
+    return result;
+  endfunction
+
   function automatic bit [511:0] written_value(line_t line, Burst writes[$]);
     bit [511:0] value;
     value = initial_line(line);
@@ -1456,6 +1556,8 @@ module mcfe_tb;
     feeding = 1'b0;
     wait_quiet(4000, "traffic around the disable");
 
+    copy_across_disable();
+
     // automatic clock stop against an address arriving as the readies fall
     ring_write(TOP, IDLE_GATE, 16'd24);
     update(TOP);
@@ -1499,6 +1601,40 @@ module mcfe_tb;
     expect_register(3, PORT_TYPE, 16'd1, "after core reset");
   endtask
 
+  // COPY ACROSS A DISABLE
+  // The write is accepted before the disable and its W data waits for a read presented after it.
+  task automatic copy_across_disable();
+    Burst target;
+    Burst source;
+    Burst refused_read;
+    Burst refused_write;
+    Burst single[$];
+    target = write(0, 6'd1, LINE_X, 4, 4);
+    source = new(0, 1'b0, 6'd0, LINE_Y, 4, 4, 2'd1);
+    target.w_after = source;
+    while (!target.accepted) @(posedge clk);
+    ring_write(TOP, PORT_ENABLE, 16'h00fe);
+    update(TOP);
+    masters[0].forbid_address = 1'b1;
+    masters[0].ar_queue.push_back(source);
+    single.push_back(source);
+    wait_accepted(single, 300, "AR of a copy after the port was disabled");
+    wait_done(source, 1000, "read of a copy on a disabled port");
+    wait_done(target, 1000, "write of a copy on a disabled port");
+    wait_port_status(16'h0001, 16'h0101, "port 0 drained and stopped after a copy");
+
+    // closed until enabled
+    refused_read = read(0, 6'd2, LINE_Y, 4, 4);
+    refused_write = write(0, 6'd3, LINE_X, 4, 4);
+    step(300);
+    if (refused_read.accepted || refused_write.accepted) board.fail("disabled and drained port 0 took an address");
+    masters[0].forbid_address = 1'b0;
+    ring_write(TOP, PORT_ENABLE, 16'h00ff);
+    update(TOP);
+    wait_done(refused_read, 2000, "read held while port 0 was disabled");
+    wait_done(refused_write, 2000, "write held while port 0 was disabled");
+  endtask
+
   // QOS
 
   task automatic test_qos();
@@ -1540,7 +1676,7 @@ module mcfe_tb;
     feed_ports = 8'hfe;
     feeding = 1'b1;
     step(200);
-    starve(0, at(5, 0, 0), at(9, 1, 0), 700, victim);
+    starve(0, LINE_X, LINE_Y, 2000, victim);
     // An overdue entry raises no urgency, so each of the three commands waits a round-robin turn of eight ports.
     bound = 16 * 8 + 20 + 12 + 3 * 4 * 8;
     $display("qos: read behind row hits issued %0d cycles after its AR, bound %0d", victim.latency, bound);
@@ -1622,6 +1758,7 @@ module mcfe_tb;
       $display("qos: one port alone, 96 sequential lines in %0d cycles", span);
       if (span > 96 * 4 + 4) board.fail($sformatf("one port alone took %0d cycles for 96 lines, expected one every 4", span));
     end
+    consecutive_grants();
 
     credit_share();
 
@@ -1654,6 +1791,35 @@ module mcfe_tb;
       ring_flush();
       update(TOP);
     end
+  endtask
+
+  // CONSECUTIVE GRANTS
+  // Eight commands at one every four cycles span exactly 28 cycles.
+  task automatic consecutive_grants();
+    Burst reads[$];
+    int base;
+    longint first_issue;
+    longint last_issue;
+    base = board.commands[0];
+    for (int index = 0; index < 8; index++) reads.push_back(read(0, 6'd0, LINE_X + 32'(64 * index), 4, 4));
+    foreach (reads[index]) wait_done(reads[index], 1000, "eight reads of one port");
+    step(40);
+    if (board.commands[0] - base != 8)
+      board.fail($sformatf("eight reads of port 0 gave %0d commands", board.commands[0] - base));
+    first_issue = reads[0].segments[0].issue_cycle;
+    last_issue = first_issue;
+    foreach (reads[index]) begin
+      Segment segment;
+      segment = reads[index].segments[0];
+      if (segment.issue_cycle < first_issue) first_issue = segment.issue_cycle;
+      if (segment.issue_cycle > last_issue) last_issue = segment.issue_cycle;
+      for (int other = 0; other < index; other++)
+        if (reads[other].segments[0].tag == segment.tag)
+          board.fail($sformatf("reads %0d and %0d of port 0 share tag %h", other, index, segment.tag));
+    end
+    $display("qos: eight reads of one port issued over %0d cycles", last_issue - first_issue);
+    if (last_issue - first_issue > 28)
+      board.fail($sformatf("eight reads of one port alone took %0d cycles, expected one every 4", last_issue - first_issue));
   endtask
 
   // CREDIT SHARE
@@ -1707,6 +1873,7 @@ module mcfe_tb;
       @(posedge clk);
       if (masters[port].ar_queue.size() < 4) void'(read(port, 6'd1, open_line + 32'(stimulus.range(0, 31) * 64), 4, 4));
     end
+    if (!victim.done) board.fail($sformatf("port %0d read of ID 2 not returned while the row hits of ID 1 went on", port));
     wait_done(victim, 2000, "read behind row hits");
   endtask
 
@@ -1727,6 +1894,11 @@ module mcfe_tb;
     Burst copies[$];
     Burst parked[$];
     Burst reads[$];
+
+    // copies of the model check cases on port 0
+    copy_onto_own_line();
+    copy_read_next_cycle();
+    copy_behind_waiting_writes();
 
     // DMA copies holding W data until their source read returns
     for (int index = 0; index < 8; index++) begin
@@ -1760,6 +1932,92 @@ module mcfe_tb;
     queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
     ring_flush();
     update(TOP);
+  endtask
+
+  // COPY ONTO ITS OWN LINE
+  // The W data follows rlast, so only the line as it was before the write exists when the read is served.
+  task automatic copy_onto_own_line();
+    Burst target;
+    Burst source;
+    Burst same_port;
+    Burst other_port;
+    bit [511:0] old_value;
+    bit [511:0] new_value;
+    old_value = board.line_value(line_of(LINE_X));
+    target = write(0, 6'd1, LINE_X, 4, 4);
+    source = new(0, 1'b0, 6'd0, LINE_X, 4, 4, 2'd1);
+    target.w_after = source;
+    while (!target.accepted) @(posedge clk);
+    step(4);
+    masters[0].ar_queue.push_back(source);
+    wait_done(source, 1000, "read of a copy onto its own line");
+    wait_done(target, 1000, "write of a copy onto its own line");
+    if (source.done && read_value(source) != old_value)
+      board.fail("copy onto its own line: the read did not return the line as it was before the write");
+
+    // new data after B
+    new_value = overlay(old_value, line_of(LINE_X), target);
+    same_port = read(0, 6'd2, LINE_X, 4, 4);
+    other_port = read(1, 6'd2, LINE_X, 4, 4);
+    wait_done(same_port, 1000, "read of port 0 after a copy onto its line");
+    wait_done(other_port, 1000, "read of port 1 after a copy onto its line");
+    if (same_port.done && read_value(same_port) != new_value) board.fail("port 0 read after the B of a copy returned old data");
+    if (other_port.done && read_value(other_port) != new_value) board.fail("port 1 read after the B of a copy returned old data");
+  endtask
+
+  // COPY WITH ITS READ IN THE NEXT CYCLE
+  task automatic copy_read_next_cycle();
+    Burst target;
+    Burst source;
+    target = write(0, 6'd1, LINE_X, 4, 4);
+    source = new(0, 1'b0, 6'd0, LINE_Y, 4, 4, 2'd1);
+    target.w_after = source;
+    while (!target.accepted) @(posedge clk);
+    masters[0].ar_queue.push_back(source);
+    wait_done(source, 1000, "read of a copy whose write came a cycle before");
+    wait_done(target, 1000, "write of a copy picked before its data");
+  endtask
+
+  // COPY BEHIND WRITES WITHOUT DATA
+  // The held copy and the bursts behind it ask for five lines more than the write share. The port may
+  // stop taking AW before the share is full, since its splitter also waits for room to merge W data, so
+  // the case sends AW until the port refuses them and then presents the AR.
+  task automatic copy_behind_waiting_writes();
+    Burst target;
+    Burst source;
+    Burst bursts[$];
+    Burst single[$];
+    int taken;
+    int lines;
+    int still;
+    target = write(0, 6'd1, LINE_X, 4, 4);
+    source = new(0, 1'b0, 6'd0, LINE_Y, 4, 4, 2'd1);
+    target.w_after = source;
+    bursts.push_back(target);
+    for (int index = 0; index < 7; index++) bursts.push_back(write(0, 6'd1, LINE_X + 32'(64 * (1 + 4 * index)), 16, 4));
+
+    // until the port stops taking AW
+    taken = 0;
+    still = 0;
+    while (still < 64) begin
+      int count;
+      @(posedge clk);
+      count = 0;
+      foreach (bursts[index]) if (bursts[index].accepted) count++;
+      still = (count == taken) ? still + 1 : 0;
+      taken = count;
+    end
+    lines = 0;
+    foreach (bursts[index]) if (bursts[index].accepted) lines += bursts[index].segments.size();
+    $display("deadlock: port 0 took %0d of %0d write bursts (%0d lines) with the copy's W data held", taken,
+             bursts.size(), lines);
+
+    // read past the waiting writes
+    masters[0].ar_queue.push_back(source);
+    single.push_back(source);
+    wait_accepted(single, 200, "AR of a copy behind write bursts waiting for room");
+    wait_done(source, 1000, "read of a copy behind writes without data");
+    foreach (bursts[index]) wait_done(bursts[index], 3000, "writes once the copy's read returned");
   endtask
 
   // QUEUE FILL
