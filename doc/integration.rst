@@ -38,6 +38,11 @@ Clocks and resets
   with the configuration the core holds.
 * Both resets are asynchronous at the pins and synchronized inside. ``clk``
   must run for at least 20 cycles while ``rst_n`` is low.
+* At power-on, ``ring_rst_n`` must be held low for at least 8 ``ring_clk``
+  cycles, and ``rst_n`` released no earlier than ``ring_rst_n``. The core's
+  first load reads the ring side's update request, which has no known value
+  until the ring reset has acted. Released the other way round, the
+  four-state reset simulation leaves every AXI ready unknown.
 
 Bring-up
 --------

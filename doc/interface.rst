@@ -340,6 +340,9 @@ finished, and the held status registers are valid once it reads 0. The bits of
 
 * After a core reset, the core loads every shadow from the ring registers
   before any port raises a ready.
+* At power-on the ring side must have been reset first: ``ring_rst_n`` low
+  for at least 8 ``ring_clk`` cycles, and ``rst_n`` released no earlier than
+  ``ring_rst_n``.
 * A ring reset alone leaves the shadows and traffic as they were, until
   software updates again.
 * A reset of either side during a handshake can neither fake an update nor

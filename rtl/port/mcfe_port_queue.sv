@@ -315,7 +315,9 @@ module mcfe_port_queue #(
 
   // PICKED COMMANDS
   // The link register is the presented request. A command read from the
-  // SRAM goes behind it while it waits for its grant.
+  // SRAM goes behind it while it waits for its grant. The link word loads
+  // only with a read in flight, so the request fields never show an
+  // unwritten SRAM word.
   always_ff @(posedge clk) begin
     if (clear) begin
       inflight       <= 1'b0;
@@ -339,8 +341,10 @@ module mcfe_port_queue #(
           behind_index <= inflight_index;
         end else begin
           link_valid <= inflight;
-          link_word  <= sram_read_data[37:0];
-          link_index <= inflight_index;
+          if (inflight) begin
+            link_word  <= sram_read_data[37:0];
+            link_index <= inflight_index;
+          end
         end
       end else if (inflight) begin
         behind_valid <= 1'b1;

@@ -354,12 +354,18 @@ module mcfe_port_read_buffer (
   always_ff @(posedge clk) begin
     if (clear) begin
       axi_rvalid  <= 1'b0;
+      axi_rlast   <= 1'b0;
       stage_valid <= 1'b0;
       data_valid  <= 1'b0;
     end else begin
       data_valid <= issue | (data_valid & ~data_taken);
       if (output_load) begin
         axi_rvalid  <= stage_valid | data_valid;
+        if (stage_valid) begin
+          axi_rlast <= stage_last;
+        end else if (data_valid) begin
+          axi_rlast <= data_last;
+        end
         stage_valid <= stage_valid & data_valid;
       end else if (!stage_valid) begin
         stage_valid <= data_valid;
@@ -379,14 +385,12 @@ module mcfe_port_read_buffer (
       if (stage_valid) begin
         axi_rid   <= stage_id;
         axi_rdata <= stage_data;
-        axi_rlast <= stage_last;
         stage_id   <= data_id;
         stage_data <= sram_data;
         stage_last <= data_last;
       end else begin
         axi_rid   <= data_id;
         axi_rdata <= sram_data;
-        axi_rlast <= data_last;
       end
     end else if (!stage_valid) begin
       stage_id   <= data_id;
