@@ -126,6 +126,14 @@ set_input_delay {*}$ring -min 0 [existing ports {scan_in[13]}]
 set_output_delay {*}$ring -max 4000 [existing ports {scan_out[13]}]
 set_output_delay {*}$ring -min 0 [existing ports {scan_out[13]}]
 
+# Outside shift scan_en is held low, so no flop takes its scan input, and the
+# tester reads scan_out only while shifting. The core chains keep the 4 ns of
+# shift on their ports in every mode, and their setup is checked in shift.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [lrange $scan_inputs 2 end]   ;# scan inputs, not sampled with scan_en low
+  set_false_path -setup -to $scan_outputs                   ;# scan outputs, read only in shift
+}
+
 # CROSSINGS
 # Configuration shadows, MBIST status and the update handshake cross between
 # ring_clk and clk behind synchronizers. Each direction is bounded to one core

@@ -96,6 +96,14 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 4000 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
+# Outside shift scan_en is held low, so no flop takes its scan input, and the
+# tester reads scan_out only while shifting. The core chains keep the 4 ns of
+# shift on their ports in every mode, and their setup is checked in shift.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [lrange $scan_inputs 2 end]   ;# scan inputs, not sampled with scan_en low
+  set_false_path -setup -to $scan_outputs                   ;# scan outputs, read only in shift
+}
+
 # Ring and the ring chains
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs

@@ -1,4 +1,23 @@
 source $::env(PROJECT_ROOT)/flow/open.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# A routed database is extracted, a placed one estimated. The clocks are
+# propagated once a tree is built, so the arcs carry the insertion delay.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner a session, so the fast view keeps its own clock-to-output. The
@@ -6,10 +25,12 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 # otherwise count into every arc.
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
-estimate_parasitics -placement
-write_timing_model -library_name mcfe_port_$corner_role $::env(STAGE_DIR)/mcfe_port_$corner_role.lib
+write_timing_model -library_name ${level}_$corner_role $::env(STAGE_DIR)/${level}_$corner_role.lib
 
-# PHYSICAL VIEW
+# PHYSICAL VIEW AND PARASITICS
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/mcfe_port.lef
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
+  if {$routed} {
+    write_spef $::env(STAGE_DIR)/$level.spef
+  }
 }

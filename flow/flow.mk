@@ -62,11 +62,13 @@ place-port: floorplan-port
 	$(foreach mode,func mbist shift,\
 	  $(call openroad_stage,mcfe_port,$(PORT_DIR)/place,3_4_timing_$(mode),timing_report.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place/3_4_timing_$(mode).rpt,$(mode),SS)$(newline))
 
-# Each timing view is written in a session of its own corner.
+# Early views of the placed partition, for the top's checks before the
+# partition is routed. Each timing view is written in a session of its own
+# corner.
 abstract-port: place-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib,func,SS)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,slow,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port.lef $(PORT_DIR)/place_views/mcfe_port_slow.lib,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,fast,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port_fast.lib,func,FF)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,typical,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port_typical.lib,func,TT)
 
 # TOP
 synth-top:
@@ -76,12 +78,14 @@ synth-top:
 	  -o $(TOP_DIR)/synth/mcfe_top.v \
 	  -- $(FLOW_ROOT)/flow/synth.sh mcfe_top $(TOP_DIR)/synth
 
-floorplan-top: synth-top abstract-port
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_1_floorplan,mcfe_top/floorplan.tcl,$(TOP_DIR)/synth/mcfe_top.v,$(PORT_VIEWS),$(TOP_DIR)/floorplan/2_1_floorplan.odb,func,SS)
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_2_macros,mcfe_top/macro_place.tcl,$(TOP_DIR)/floorplan/2_1_floorplan.odb,$(PORT_VIEWS),$(TOP_DIR)/floorplan/2_2_macros.odb,func,SS)
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_3_pins,mcfe_top/pin_place.tcl,$(TOP_DIR)/floorplan/2_2_macros.odb,$(PORT_VIEWS),$(TOP_DIR)/floorplan/2_3_pins.odb,func,SS)
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_4_grid,mcfe_top/power_grid.tcl,$(TOP_DIR)/floorplan/2_3_pins.odb,$(PORT_VIEWS),$(TOP_DIR)/floorplan/2_4_grid.odb,func,SS)
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_5_taps,taps.tcl,$(TOP_DIR)/floorplan/2_4_grid.odb,$(PORT_VIEWS),$(TOP_DIR)/floorplan/2_5_taps.odb,func,SS)
+# The floorplan stages read only the partition's outline and pins, so its
+# timing views are left out of their inputs.
+floorplan-top: synth-top views-port
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_1_floorplan,mcfe_top/floorplan.tcl,$(TOP_DIR)/synth/mcfe_top.v,$(PORT_DIR)/views/mcfe_port.lef,$(TOP_DIR)/floorplan/2_1_floorplan.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_2_macros,mcfe_top/macro_place.tcl,$(TOP_DIR)/floorplan/2_1_floorplan.odb,$(PORT_DIR)/views/mcfe_port.lef,$(TOP_DIR)/floorplan/2_2_macros.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_3_pins,mcfe_top/pin_place.tcl,$(TOP_DIR)/floorplan/2_2_macros.odb,$(PORT_DIR)/views/mcfe_port.lef,$(TOP_DIR)/floorplan/2_3_pins.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_4_grid,mcfe_top/power_grid.tcl,$(TOP_DIR)/floorplan/2_3_pins.odb,$(PORT_DIR)/views/mcfe_port.lef,$(TOP_DIR)/floorplan/2_4_grid.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/floorplan,2_5_taps,taps.tcl,$(TOP_DIR)/floorplan/2_4_grid.odb,$(PORT_DIR)/views/mcfe_port.lef,$(TOP_DIR)/floorplan/2_5_taps.odb,func,SS)
 
 place-top: floorplan-top
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/place,3_1_scan,scan_swap.tcl,$(TOP_DIR)/floorplan/2_5_taps.odb,$(PORT_VIEWS),$(TOP_DIR)/place/3_1_scan.odb $(TOP_DIR)/place/scan_chains.txt,func,SS)

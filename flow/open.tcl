@@ -17,19 +17,29 @@ if {$level eq "mcfe_top"} {
 }
 
 # TIMING VIEWS
+# Repair stages load SS and FF together (CORNERS), to see setup at one and
+# hold at the other. Reports and views load one corner a session.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_date {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group date} $lib_date {
-    set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
-    if {![file exists $lib]} { set lib $lib.gz }
-    read_liberty $lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    dict for {group date} $lib_date {
+      set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$date.lib
+      if {![file exists $lib]} { set lib $lib.gz }
+      read_liberty {*}$corner_option $lib
+    }
   }
-}
-foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {$level eq "mcfe_top"} {
-  read_liberty $::env(PORT_VIEWS_DIR)/mcfe_port_$corner_role.lib
+  foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  if {$level eq "mcfe_top"} {
+    set role [dict get {SS slow TT typical FF fast} $lib_corner]
+    read_liberty {*}$corner_option $::env(PORT_VIEWS_DIR)/mcfe_port_$role.lib
+  }
 }
 
 # DESIGN

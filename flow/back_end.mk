@@ -1,0 +1,64 @@
+.PHONY: cts-port route-port final-port views-port
+.PHONY: cts-top route-top final-top
+
+TIMING_MODES := func mbist shift
+PORT_STREAM  := $(PORT_DIR)/final/mcfe_port.gds
+TOP_STREAM   := $(TOP_DIR)/final/mcfe_top.gds
+
+# clocked_timing LEVEL STAGE_DIR PREFIX INPUT EXTRA_INPUTS
+# One report per mode and corner, each in a session of its own.
+define clocked_timing
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,SS FF,\
+	  $(call openroad_stage,$(1),$(2),$(3)_$(mode)_$(corner),clocked_timing.tcl,$(4),$(5),$(2)/$(3)_$(mode)_$(corner).rpt,$(mode),$(corner))$(newline)))
+endef
+
+# scan_and_tree LEVEL DIR SDC EXTRA_INPUTS
+define scan_and_tree
+	$(call openroad_stage,$(1),$(2)/cts,4_1_scan,scan_stitch.tcl,$(2)/place/$(1).odb,$(2)/place/scan_chains.txt $(3) $(4),$(2)/cts/4_1_scan.odb $(2)/cts/4_1_scan.rpt,func,SS)
+	$(call openroad_stage,$(1),$(2)/cts,$(1),clock_tree.tcl,$(2)/cts/4_1_scan.odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/cts/$(1).odb $(2)/cts/$(1).rpt,func,SS)
+	$(call clocked_timing,$(1),$(2)/cts,4_3_timing,$(2)/cts/$(1).odb,$(3) $(4))
+endef
+
+# global_and_detail LEVEL DIR SDC EXTRA_INPUTS
+define global_and_detail
+	$(call openroad_stage,$(1),$(2)/route,5_1_global_route,global_route.tcl,$(2)/cts/$(1).odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/route/5_1_global_route.odb $(2)/route/5_1_global_route.rpt,func,SS)
+	$(call openroad_stage,$(1),$(2)/route,$(1),detail_route.tcl,$(2)/route/5_1_global_route.odb,$(4),$(2)/route/$(1).odb $(2)/route/$(1).rpt,func,SS)
+	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/$(1).odb,$(3) $(4))
+endef
+
+# fill_and_stream LEVEL DIR EXTRA_INPUTS STREAM_ARGUMENTS STREAM_INPUTS
+define fill_and_stream
+	$(call openroad_stage,$(1),$(2)/final,$(1),finish.tcl,$(2)/route/$(1).odb,$(3),$(2)/final/$(1).odb $(2)/final/$(1).def $(2)/final/$(1).v,func,SS)
+	$(FLOW_STAGE) $(2)/final/stream.sha256 \
+	  -i $(FLOW_ROOT)/flow/stream.sh $(2)/final/$(1).def $(5) \
+	  -k "$(shell klayout -v)" \
+	  -o $(2)/final/$(1).gds \
+	  -- $(FLOW_ROOT)/flow/stream.sh $(1) $(2)/final/$(1).def $(2)/final/$(1).gds $(4)
+endef
+
+# PARTITION
+cts-port: place-port
+	$(call scan_and_tree,mcfe_port,$(PORT_DIR),$(PORT_SDC),)
+
+route-port: cts-port
+	$(call global_and_detail,mcfe_port,$(PORT_DIR),$(PORT_SDC),)
+
+final-port: route-port
+	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,)
+
+# The top's views of the routed partition, each corner in a session of its
+# own, with the extracted netlist's SPEF beside them.
+views-port: final-port
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib $(PORT_DIR)/views/mcfe_port.spef,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
+
+# TOP
+cts-top: place-top
+	$(call scan_and_tree,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/clock_plan.tcl)
+
+route-top: cts-top
+	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS))
+
+final-top: route-top
+	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM))

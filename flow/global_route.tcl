@@ -1,0 +1,54 @@
+set ::env(CORNERS) "SS FF"
+source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
+source $::env(PROJECT_ROOT)/flow/repair.tcl
+set block [ord::get_db_block]
+
+# CLOCK NETS
+# The router takes its clock nets from the timer.
+set ::clock_tree_built 1
+set sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
+read_sdc $sdc
+
+# ROUTING LAYERS
+# The kit's technology has no antenna rules, so no antenna repair runs.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use *_ASAP7_75t_SL
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# GLOBAL ROUTE
+# Without -allow_congestion, global routing stops with an error on any
+# overflow left after its congestion iterations.
+pin_access
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_DIR)/5_1_congestion.rpt \
+  -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Extracted clock arrivals at the port registers come later than the
+# placement estimate, which broke hold on input ports after routing. Hold
+# is repaired again here, with the routes' parasitics and a wider margin.
+estimate_parasitics -global_routing
+repair_design
+repair_by_mode 5 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ROUTE REPORT
+sta::redirect_file_begin $::env(OUTPUT_REPORT)
+puts "GLOBAL ROUTE after repair, func at SS and FF, global-route parasitics"
+puts [format "WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "WHS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_design_area
+sta::redirect_file_end
+
+write_db $::env(OUTPUT_DB)
+

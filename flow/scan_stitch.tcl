@@ -1,0 +1,192 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CHAIN PLAN
+set chains [dict create]
+set chain_clock [dict create]
+set plan [open [file dirname $::env(INPUT_DB)]/scan_chains.txt]
+foreach line [split [read $plan] "\n"] {
+  if {![regexp {^(\d+) (\S+) (\S+)$} $line -> chain clock name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "chain $chain names $name, which is not in the design" }
+  dict lappend chains $chain $inst
+  dict set chain_clock $chain $clock
+}
+close $plan
+
+# CLOCK DOMAINS
+# The plan traced clocks through the netlist; the timer's view of each flop
+# must agree with it, so that no chain crosses between clk and ring_clk.
+set domain [dict create]
+foreach clock {clk ring_clk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain [sta::sta_to_db_inst $cell] $clock
+  }
+}
+dict for {chain flops} $chains {
+  set clock [dict get $chain_clock $chain]
+  if {[llength $flops] > 500} { error "chain $chain has [llength $flops] flops, more than 500" }
+  foreach inst $flops {
+    if {![dict exists $domain $inst] || [dict get $domain $inst] ne $clock} {
+      error "[$inst getName] on chain $chain is not clocked by $clock alone"
+    }
+  }
+}
+
+# ORDER BY LOCATION
+# Each chain is walked from its scan_in pin to the nearest flop not yet
+# taken. A chain must not end on a flop that samples the other clock domain,
+# the first stage of a synchronizer above all, so such a flop is moved
+# towards the front. The launching clocks are taken from the timing paths,
+# which also see through the partitions' timing views at the top.
+proc pin_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc crosses_domains {inst clock} {
+  set data_pin [sta::find_pin "[$inst getName]/D"]
+  foreach path [find_timing_paths -to $data_pin -path_delay max -group_path_count 100 -endpoint_path_count 100] {
+    set start_clock [get_property $path startpoint_clock]
+    if {$start_clock ne "" && [get_name $start_clock] ne $clock} { return 1 }
+  }
+  return 0
+}
+
+set order [dict create]
+dict for {chain flops} $chains {
+  set points {}
+  foreach inst $flops {
+    lappend points [list $inst {*}[$inst getLocation]]
+  }
+  lassign [pin_location "scan_in\[$chain\]"] x y
+  set walk {}
+  while {[llength $points]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $points $best] inst x y
+    lappend walk $inst
+    set points [lreplace $points $best $best]
+  }
+  set keep [expr {[llength $walk] - 1}]
+  while {$keep >= 0 && [crosses_domains [lindex $walk $keep] [dict get $chain_clock $chain]]} {
+    incr keep -1
+  }
+  if {$keep < 0} { error "chain $chain has no flop to end on" }
+  set final [lindex $walk $keep]
+  set walk [lreplace $walk $keep $keep]
+  lappend walk $final
+  dict set order $chain $walk
+}
+
+# STITCH
+# SDFH has only QN, so every chain inverts at each flop. The scan_in pins
+# drive nothing yet and get a port buffer like every other input; the
+# scan_out pins are driven by a buffer from a tie cell, which is moved onto
+# the chain.
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set old_sources {}
+dict for {chain walk} $order {
+  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_input$chain]
+  [$buffer findITerm A] connect $input_net
+  set previous [odb::dbNet_create $block scan_input${chain}_buffered]
+  [$buffer findITerm Y] connect $previous
+  lassign [pin_location "scan_in\[$chain\]"] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  foreach inst $walk {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver NULL
+  foreach pin [$output_net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a buffer"
+  }
+  set driver_input [$driver findITerm A]
+  lappend old_sources [$driver_input getNet]
+  $driver_input disconnect
+  $driver_input connect $previous
+}
+
+# TIE CELLS LEFT IDLE
+foreach net [lsort -unique $old_sources] {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  foreach pin [$net getITerms] {
+    odb::dbInst_destroy [$pin getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# PORT BUFFERS
+# buffer_ports skipped the inputs under case analysis, scan_en and test_mode.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} continue
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [$term getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name [$term getName]_input -net_name [$term getName]_buffered
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHAIN REPORT
+set report [open $::env(OUTPUT_REPORT) w]
+puts $report [format "%-6s %-9s %6s %10s  %s" chain clock flops length_um "first / last"]
+set dbu [$block getDbUnitsPerMicron]
+dict for {chain walk} $order {
+  lassign [pin_location "scan_in\[$chain\]"] x y
+  set length 0
+  foreach inst $walk {
+    lassign [$inst getLocation] flop_x flop_y
+    set length [expr {$length + abs($flop_x - $x) + abs($flop_y - $y)}]
+    set x $flop_x
+    set y $flop_y
+  }
+  lassign [pin_location "scan_out\[$chain\]"] out_x out_y
+  set length [expr {($length + abs($out_x - $x) + abs($out_y - $y)) / double($dbu)}]
+  puts $report [format "%-6s %-9s %6d %10.1f  %s / %s" $chain [dict get $chain_clock $chain] \
+    [llength $walk] $length [[lindex $walk 0] getName] [[lindex $walk end] getName]]
+}
+close $report
+
+# OPEN SCAN INPUTS
+set open_inputs 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} { incr open_inputs }
+}
+if {$open_inputs} { error "$open_inputs scan flops are on no chain" }
+
+write_db $::env(OUTPUT_DB)
