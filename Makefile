@@ -3,7 +3,7 @@ LEVELS := mcfe_port mcfe_top
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci bench mutants early model lib signoff clean
+.PHONY: all ci bench mutants early model lib signoff idle-power idle-power-fails clean
 
 all: place
 
@@ -26,10 +26,31 @@ model:
 
 # FLOW
 include flow/flow.mk
+include flow/back_end.mk
 
 # CI
 ci:
 	bash tools/ci.sh
+
+# SIGN-OFF
+# Both levels from this checkout to GDS, sign-off at each level and the
+# project's own checks. It takes hours and runs outside CI.
+signoff:
+	bash tools/signoff_all.sh
+
+# IDLE POWER
+# Sign-off's power check again, on the idle run's window, against the
+# sustained workload of each level's full run.
+IDLE_WINDOW := -D workload=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+idle-power:
+	signoff run signoff/mcfe_port.toml --only power $(IDLE_WINDOW) --out build/signoff/mcfe_port_idle
+	signoff run signoff/mcfe_top.toml --only power $(IDLE_WINDOW) --out build/signoff/mcfe_top_idle
+	python3 tools/idle_power.py build/signoff/mcfe_port/report.json build/signoff/mcfe_port_idle/report.json \
+	  build/signoff/mcfe_top/report.json build/signoff/mcfe_top_idle/report.json
+
+idle-power-fails:
+	! python3 tools/idle_power.py $(addprefix tests/cases/idle_power_high/,port_load.json port_idle.json top_load.json top_idle.json)
 
 clean:
 	rm -rf build/*

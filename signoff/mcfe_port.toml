@@ -1,6 +1,12 @@
 include = "signoff/mcfe_port.limits.toml"
 design = "designs/mcfe_port.json"
 
+# The idle-power ratio runs power again on the idle run's window.
+[vars]
+workload = "workload"
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [files]
 synth = "build/mcfe_port/synth/mcfe_port.v"
 odb = "build/mcfe_port/final/mcfe_port.odb"
@@ -70,4 +76,6 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
 
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

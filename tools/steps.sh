@@ -1,0 +1,28 @@
+passed=0
+failed=0
+failures=""
+mkdir -p "$step_logs"
+
+step() {
+  local name="$1"
+  shift
+  local log="$step_logs/$name.log"
+  local start=$SECONDS
+  echo "$step_prefix: $name"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "$step_prefix: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "$step_prefix: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 30 "$log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) |: (PASS|FAIL)' "$log" | sed 's/^/    /'
+}
+
+finish_steps() {
+  echo "$step_prefix: failed steps:${failures:- none}"
+  echo "$step_prefix: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
