@@ -28,6 +28,10 @@ model:
 include flow/flow.mk
 include flow/back_end.mk
 
+# OWN CHECKS
+include tools/scan_shift/scan_shift.mk
+include tools/reset_x/reset_x.mk
+
 # CI
 ci:
 	bash tools/ci.sh

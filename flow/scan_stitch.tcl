@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,17 +41,25 @@ dict for {chain flops} $chains {
 # taken. A chain must not end on a flop that samples the other clock domain,
 # the first stage of a synchronizer above all, so such a flop is moved
 # towards the front. The launching clocks are taken from the timing paths,
-# which also see through the partitions' timing views at the top.
+# which also see through the partitions' timing views at the top. A flop fed
+# from an asynchronous input pin (the level's asynchronous_inputs) is a
+# synchronizer's first stage as well.
 proc pin_location {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [list [$box xCenter] [$box yCenter]]
 }
 
+if {![info exists asynchronous_inputs]} {
+  set asynchronous_inputs {}
+}
+
 proc crosses_domains {inst clock} {
+  global asynchronous_inputs
   set data_pin [sta::find_pin "[$inst getName]/D"]
   foreach path [find_timing_paths -to $data_pin -path_delay max -group_path_count 100 -endpoint_path_count 100] {
     set start_clock [get_property $path startpoint_clock]
     if {$start_clock ne "" && [get_name $start_clock] ne $clock} { return 1 }
+    if {[get_full_name [get_property $path startpoint]] in $asynchronous_inputs} { return 1 }
   }
   return 0
 }

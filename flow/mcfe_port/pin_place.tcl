@@ -35,8 +35,22 @@ west_band {req_* gnt_* orow_* bist_* port_enable sleep_* port_idle} 0.30 0.46
 west_band {rd_*} 0.00 0.30
 
 # CLOCK PINS AT THE MIDDLE OF THE SPINE SIDE
-place_pin -pin_name clk -layer M4 -location [list 0.048 [expr {$height / 2 - 0.48}]] -pin_size {0.096 0.024}
-place_pin -pin_name ring_clk -layer M4 -location [list 0.048 [expr {$height / 2 + 0.48}]] -pin_size {0.096 0.024}
+# place_pin takes the location as given, and a pin off the M4 track grid has
+# no access point from the top's router, so each is put on the track nearest
+# ten tracks either side of the middle.
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+proc nearest_track {tracks target} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} { set best $track }
+  }
+  return $best
+}
+set clk_y [nearest_track $m4_tracks [expr {round(($height / 2 - 0.48) * $dbu)}]]
+set ring_clk_y [nearest_track $m4_tracks [expr {round(($height / 2 + 0.48) * $dbu)}]]
+place_pin -pin_name clk -layer M4 -location [list 0.048 [expr {double($clk_y) / $dbu}]] -pin_size {0.096 0.024}
+place_pin -pin_name ring_clk -layer M4 -location [list 0.048 [expr {double($ring_clk_y) / $dbu}]] -pin_size {0.096 0.024}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 write_db $::env(OUTPUT_DB)

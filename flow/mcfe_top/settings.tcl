@@ -16,6 +16,7 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 
 # SCAN
+set asynchronous_inputs {rst_n ring_rst_n}   ;# their synchronizers' first stages end no chain
 set scan_core_chains   {112 113 114 115 116 117 118 119 120 121 122 123}
 set scan_ring_chain    124
 
