@@ -75,6 +75,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_handshake.request", "u_ring_node.u_handshake.acknowledge", "u_ring_node.u_handshake.boot"]
+reason = "the configuration update handshake: the request into the core, the acknowledge and the owed boot load back to the ring, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_port_type", "u_ring_node.ring_read_timeout", "u_ring_node.ring_write_timeout", "u_ring_node.ring_age_limit", "u_ring_node.ring_credit_period", "u_ring_node.ring_credit_max"]
+reason = "ring registers, copied into the core shadows only on load, whose clock gate follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_idle", "u_ring_node.held_fail"]
+reason = "status held in the core, copied into the ring registers only on done, which follows from the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the port answers every transfer OKAY"
+
 [power]
 workload = "test=$workload"
 from_ns = "$power_from"

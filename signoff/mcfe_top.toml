@@ -50,6 +50,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.clk_req", "u_registers.u_update.request", "u_registers.u_update.acknowledge", "u_registers.u_update.boot"]
+reason = "each partition's clock request, and the configuration update handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ring_slot_valid", "u_registers.ring_slot_port", "u_registers.ring_port_enable", "u_registers.ring_throttle_enable", "u_registers.ring_read_threshold", "u_registers.ring_write_threshold", "u_registers.ring_idle_gate", "u_registers.ring_control"]
+reason = "ring registers, read into the core only on the shadow load, which follows from the synchronized request; the MBIST start is taken on the same load"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.held_status", "u_registers.held_port_status", "u_registers.held_mbist_cycles"]
+reason = "status held in the core, copied into the ring registers only when the synchronized acknowledge completes the handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data into the partitions' chains, which take it only in shift; in func and mbist scan_en holds every flop on its functional input, as the gate-level scan check asserts"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi*_bresp", "axi*_rresp"]
+reason = "every port answers every transfer OKAY"
+
 [power]
 workload = "test=$workload"
 from_ns = "$power_from"
