@@ -63,9 +63,12 @@ module mcfe_ring_driver (
 
   // RECEIVE
   // A returned frame closes the oldest open frame with the same operation, node and address, and frames sent
-  // before it are counted as lost.
+  // before it are counted as lost. Nothing is judged while the ring is in reset, since the ring registers
+  // hold their power-up values until the synchronized reset reaches them.
   always @(negedge ring_clk) begin
-    if (ring_out_valid && expect_data) begin
+    if (!ring_rst_n) begin
+      expect_data <= 1'b0;
+    end else if (ring_out_valid && expect_data) begin
       int match;
       match = -1;
       foreach (open_tickets[index]) begin
