@@ -31,6 +31,8 @@ include flow/back_end.mk
 # OWN CHECKS
 include tools/scan_shift/scan_shift.mk
 include tools/reset_x/reset_x.mk
+include tools/flat_timing/flat_timing.mk
+include tools/design_figures/design_figures.mk
 
 # CI
 ci:

@@ -812,7 +812,13 @@ channel utilization         at least 95%                         one grant per  
 RTL freeze
 ----------
 
-The RTL is not frozen yet. CQ_DEPTH and the chain counts are set from the
-first synthesis. The partition outline and the spine width are set from the
-first full pass, and the outline joins the limits at freeze. Until then the figures marked
-*planned* stand as derived here.
+The RTL is frozen at commit 27fe055. That commit made the last two changes
+that the first full pass called for, both from the four-state reset
+simulation: ``axi_rlast`` is reset, and the link register loads only with a
+read in flight. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and the commit message states it.
+
+CQ_DEPTH is 32 and the chains are 13 + 1 per partition and 12 + 1 at the top,
+from the first synthesis. The partition outline (133.70 x 97.20 um) and the
+spine width (40 um) stand as placed in the first full pass, and sign-off holds
+the outline as goals in each level's configuration.

@@ -59,7 +59,7 @@ cts-top: place-top
 	$(call scan_and_tree,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/clock_plan.tcl)
 
 route-top: cts-top
-	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS))
+	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)
 
 final-top: route-top
 	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM))

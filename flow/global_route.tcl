@@ -15,15 +15,27 @@ read_sdc $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use *_ASAP7_75t_SL
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set congestion_iterations 50
+set level_routing $::env(PROJECT_ROOT)/flow/$level/routing.tcl
+if {[file exists $level_routing]} {
+  source $level_routing
+}
 
 # GLOBAL ROUTE
 # Without -allow_congestion, global routing stops with an error on any
-# overflow left after its congestion iterations.
+# overflow left after its congestion iterations. A level whose settings
+# allow congestion goes on to detailed routing with it, for a first look at
+# where the overflow lands.
+set congestion_options {}
+if {[info exists allow_route_congestion] && $allow_route_congestion} {
+  set congestion_options -allow_congestion
+}
 pin_access
 global_route \
-  -congestion_iterations 50 \
+  -congestion_iterations $congestion_iterations \
   -congestion_report_file $::env(STAGE_DIR)/5_1_congestion.rpt \
-  -verbose
+  -verbose \
+  {*}$congestion_options
 
 # REPAIR ON GLOBAL ROUTES
 # Extracted clock arrivals at the port registers come later than the
