@@ -1,0 +1,22 @@
+name,figure,value
+mcfe_port,bench_channel_util_pct,100
+mcfe_port,bench_cycles,6956
+mcfe_port,bench_idle_end_ns,6719.4
+mcfe_port,bench_idle_start_ns,4220
+mcfe_port,bench_load_end_ns,6759.4
+mcfe_port,bench_load_start_ns,1759.4
+mcfe_port,bench_march_cycles,2585
+mcfe_port,bench_read_issue_latency_cycles,10
+mcfe_port,cell_area_um2,4725.23
+mcfe_port,core_area_um2,12706.3
+mcfe_port,die_area_um2,12954
+mcfe_port,excepted_endpoints,364
+mcfe_port,exceptions,12
+mcfe_port,hold_slack_ns,0.009338
+mcfe_port,max_delays_ns,1.25
+mcfe_port,period_ns,1.25
+mcfe_port,power_mw,15.1536
+mcfe_port,setup_slack_ns,0.003887
+mcfe_port,synth_cells,26708
+mcfe_port,timed_endpoints,35842
+mcfe_port,wire_length_um,241482
