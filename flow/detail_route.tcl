@@ -6,12 +6,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # DETAILED ROUTE
 # The first run cleared its last two faults, M3 spacing to VDD, in the
 # seventh round after 70 minutes. Ten rounds bound the stage, which then
-# fails with the database written and the faults reported.
+# fails with the database written and the faults reported, unless the
+# level's routing settings bound it otherwise or let it go on.
+set detail_route_rounds 10
+set level_routing $::env(PROJECT_ROOT)/flow/$level/routing.tcl
+if {[file exists $level_routing]} {
+  source $level_routing
+}
 set drc_report $::env(STAGE_DIR)/5_2_drc.rpt
 detailed_route \
   -output_drc $drc_report \
   -drc_report_iter_step 5 \
-  -droute_end_iter 10 \
+  -droute_end_iter $detail_route_rounds \
   -verbose 1
 write_db $::env(OUTPUT_DB)
 
@@ -35,6 +41,6 @@ puts $report "DETAILED ROUTE VIOLATIONS $violations"
 puts $report "UNROUTED NETS $unrouted"
 close $report
 
-if {$violations || $unrouted} {
+if {($violations || $unrouted) && !([info exists allow_route_violations] && $allow_route_violations)} {
   error "$violations routing violations and $unrouted unrouted nets, see $drc_report"
 }

@@ -16,6 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use *_ASAP7_75t_SL
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set congestion_iterations 50
+set repair_on_global_routes 1
 set level_routing $::env(PROJECT_ROOT)/flow/$level/routing.tcl
 if {[file exists $level_routing]} {
   source $level_routing
@@ -43,7 +44,9 @@ global_route \
 # is repaired again here, with the routes' parasitics and a wider margin.
 estimate_parasitics -global_routing
 repair_design
-repair_by_mode 5 15
+if {$repair_on_global_routes} {
+  repair_by_mode 5 15
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
