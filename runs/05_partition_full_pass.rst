@@ -44,9 +44,18 @@ BIST input muxes of a read buffer or write buffer SRAM, and one AOI21 in the
 W skid buffer. Our own timing, which extracts in the flow's session, reads
 14 ps on the worst of those pins where sign-off's extraction reads 358 ps, so
 repair before routing never saw them. Read with sign-off's own parasitics the
-same session reports all eight. The ECO script (``flow/eco.tcl``) sizes up or
-buffers their drivers from sign-off's SPEF; it was tried on this database
-and is not part of the result above.
+same session reports all eight. The ECO script (``flow/eco.tcl``) was tried
+on this database twice, six threads, and is not part of the result above:
+
+* sizing the three inverters up to INVx13 stopped detailed routing ten
+  minutes in on DRT-1231, a flop's SE pin beside one of them left without an
+  access point;
+* a BUFx4 after each driver instead routed with 399 violations after the
+  first round and 807 after the second, 40 minutes in, and was stopped.
+
+The lasting fix is to see these nets before routing: our flow's extraction
+must read what sign-off's does, or repair must work on sign-off's
+parasitics.
 
 Three runs came before this one and did not count: the first sign-off run
 found 12 shorts of the M1 and M2 rails to the SRAM obstructions, since rows
