@@ -20,7 +20,18 @@ run stage reached                level        WNS func   TNS func   hold     ove
                                                                                               die
 6   global placement, views of   mcfe_top     +52.7 ps   0          +38.8 ps n/a        n/a   0.1411 mm2    03_top_placement.rst
     run 4                                                                                     die
+7   detailed route, fill         mcfe_port    +95.7 ps   0 (scan    -28.1 ps 0          0     12,954 um2    04_partition_first_route.rst
+    (trial, not a commit)                     (own STA)  ports left                               die
+                                                         out)
+8   GDS, full sign-off           mcfe_port    +3.9 ps    0          +9.3 ps  0          0     12,954 um2    05_partition_full_pass.rst
+                                                                    (FF)                          die, 50.7%
+9   global route (overflow       mcfe_top     -17.0 ps   -17.0 ps   +5.6 ps  4,954      n/a   0.1411 mm2    06_top_first_route.rst
+    allowed), after the tree                  (own STA,  (own STA)  (FF)     resources         die
+                                              tree)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Pictures of the placed levels are in ``pictures/``. No run has reached the
-clock tree or routing yet, so no DRC count exists.
+Runs 7 and 8 are timed on extracted parasitics with propagated clocks, run
+9 on placement parasitics after the clock tree; run 8's figures are
+sign-off's own, the worst over func, shift and mbist at SS and FF.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
+run 8. Pictures of the placed and routed levels are in ``pictures/``.
