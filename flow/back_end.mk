@@ -1,4 +1,4 @@
-.PHONY: cts-port route-port final-port views-port
+.PHONY: cts-port route-port final-port views-port eco-port
 .PHONY: cts-top route-top final-top
 
 TIMING_MODES := func mbist shift
@@ -53,6 +53,13 @@ views-port: final-port
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib $(PORT_DIR)/views/mcfe_port.spef,func,SS)
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
+
+# ECO
+# Drivers of nets over the slew limit in sign-off's parasitics of the routed
+# partition get a buffer, and their nets are routed again. It has not yet
+# routed clean, so it does not feed the partition's final database.
+eco-port: route-port
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(FLOW_BUILD)/signoff/mcfe_port/parasitics/SS.spef,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
 # TOP
 cts-top: place-top

@@ -23,50 +23,33 @@ foreach line [split $slew_text "\n"] {
   }
 }
 
-# STRONGER DRIVERS
-# Each driver takes the strongest cell of its own function and threshold
-# flavour, so its pins stay where the router expects a cell of that family.
+# BUFFERED DRIVERS
+# Each driver gets a buffer that takes over its loads. The buffer finds room
+# in the free sites (fill comes later), and the driver and its neighbours
+# keep their places, so fewer pins of untouched cells lose their access
+# points than with a wider driver in place.
 global_route -start_incremental
 set resized {}
 foreach name [dict keys $drivers] {
   set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(.+)$} $master -> function flavour]} {
-    puts "ECO $name ($master) left as it is"
-    continue
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set net [get_full_name [get_nets -of_objects $output]]
+  insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_eco -net_name ${net}_eco
+  # insert_buffer may append a number to the name it is given, and in a
+  # module of the netlist the name is the driver's local one
+  set buffer NULL
+  foreach candidate [$block getInsts] {
+    if {[string match *[file tail $name]_eco* [$candidate getName]]} { set buffer $candidate }
   }
-  set strongest $master
-  set widest [[$inst getMaster] getWidth]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" [$candidate getName]]} continue
-      if {[$candidate getWidth] > $widest} {
-        set strongest [$candidate getName]
-        set widest [$candidate getWidth]
-      }
-    }
-  }
-  # A driver that is already the strongest of its kind gets a buffer, which
-  # takes over its loads.
-  if {$strongest eq $master} {
-    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set net [get_full_name [get_nets -of_objects $output]]
-    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_eco -net_name ${net}_eco
-    set buffer [$block findInst ${name}_eco]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend resized $inst $buffer
-    puts "ECO $name ($master) buffered by [$buffer getName]"
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $strongest]
-  lappend resized $inst
-  puts "ECO $name $master -> $strongest"
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend resized $inst $buffer
+  puts "ECO $name ([[$inst getMaster] getName]) buffered by [$buffer getName]"
 }
 
 # LEGALIZATION AND WIRES
-# Only the resized cells may move. Their nets lose their wires and are
-# routed again.
+# Only the new buffers may move. The nets of drivers and buffers lose their
+# wires and are routed again.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
@@ -87,8 +70,23 @@ foreach inst $resized {
   }
 }
 global_route -end_incremental
+
+# DETAILED ROUTE
+# On a routed block the router can stop on a pin of an untouched cell that
+# has no access point (DRT-1231). That pin's net loses its wire too, and the
+# route is tried again, three times at most.
 set drc_report $::env(STAGE_DIR)/5_5_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+set log $::env(STAGE_DIR)/5_5_eco.log
+for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
+  if {$attempt > 3 || ![llength $pins]} { error $message }
+  set pin_name [lindex $pins end]
+  set pin [$block findITerm $pin_name]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "$message on $pin_name, which the database does not know" }
+  set wire [[$pin getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "ECO route again without the wire of [[$pin getNet] getName]"
+}
 global_connect
 
 write_db $::env(OUTPUT_DB)
