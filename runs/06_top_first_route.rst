@@ -37,8 +37,21 @@ Every overflowed gcell of the last global route (1,481 of them) lies within
 no room in the 5 um strip between the die edge and the mirrored partitions,
 and crossed into a partition, where every layer up to M6 is blocked. The
 strip holds the AXI port buffers and, since the top's hold repair, their
-hold buffers. The east column, with the same strip, did not overflow, and we
-have not yet found why.
+hold buffers. The east column, with the same strip, did not overflow. A count
+on the clock tree database shows the difference, though not yet its cause:
+
+========================= ============ ============
+5 um outer strip          west         east
+========================= ============ ============
+standard cells            2,660        1,924
+of them hold buffers      973          230
+cell area                 247 um2      192 um2
+========================= ============ ============
+
+The west column's AXI inputs needed four times the hold buffers of the
+east's, so its partitions' port registers are clocked later against the
+top's mean arrival than the east's; the root gates and the tree on the west
+side are where to look.
 
 For this first pass the top's routing settings (``flow/mcfe_top/routing.tcl``)
 let global routing go on with the overflow after 10 rounds (4,954 overflowed
