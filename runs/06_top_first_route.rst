@@ -48,10 +48,11 @@ of them hold buffers      973          230
 cell area                 247 um2      192 um2
 ========================= ============ ============
 
-The west column's AXI inputs needed four times the hold buffers of the
-east's, so its partitions' port registers are clocked later against the
-top's mean arrival than the east's; the root gates and the tree on the west
-side are where to look.
+The west strip took four times the hold buffers of the east's. The
+partitions' clk pins are not the cause: at SS they see the clock at 473,
+475, 442 and 441 ps in the west (u_port0 to u_port3) and 440, 520, 482 and
+468 ps in the east (u_port4 to u_port7), placement parasitics. Which paths
+those buffers serve is the next thing to read.
 
 For this first pass the top's routing settings (``flow/mcfe_top/routing.tcl``)
 let global routing go on with the overflow after 10 rounds (4,954 overflowed
