@@ -48,11 +48,16 @@ of them hold buffers      973          230
 cell area                 247 um2      192 um2
 ========================= ============ ============
 
-The west strip took four times the hold buffers of the east's. The
-partitions' clk pins are not the cause: at SS they see the clock at 473,
-475, 442 and 441 ps in the west (u_port0 to u_port3) and 440, 520, 482 and
-468 ps in the east (u_port4 to u_port7), placement parasitics. Which paths
-those buffers serve is the next thing to read.
+The hold buffers in the strips serve the AXI inputs of three partitions
+above all: 268 each on the ``axi_wdata`` of u_port0 and u_port1, with their
+addresses and strobes, and 133 on u_port5's. These are the partitions whose
+clk pins see the clock latest. At SS, placement parasitics, the clk pins of
+u_port0 to u_port3 see it at 473, 475, 442 and 441 ps and those of u_port4
+to u_port7 at 440, 520, 482 and 468 ps, while the AXI inputs' minimum delay
+counts from the top's mean arrival. The overflow sits beside u_port1 (y 253
+to 290 um in the samples read). Balancing the tree to the eight root gates,
+which the designed trunk would do, removes most of these buffers; widening
+the strips gives the rest room.
 
 For this first pass the top's routing settings (``flow/mcfe_top/routing.tcl``)
 let global routing go on with the overflow after 10 rounds (4,954 overflowed
