@@ -790,7 +790,7 @@ Targets
 -------
 
 All targets are at the slow corner with OCV, and hold also at the fast corner.
-None has been measured.
+The README holds the measured figures, each with the run that made it.
 
 =========================== ==================================== ================= ===================================
 target                      limit                                planned           checked by
