@@ -63,7 +63,14 @@ For this first pass the top's routing settings (``flow/mcfe_top/routing.tcl``)
 let global routing go on with the overflow after 10 rounds (4,954 overflowed
 resources), skip the hold repair on global routes, which ran 30 minutes on
 2,540 endpoints without finishing, and stop detailed routing after three
-rounds with its faults reported.
+rounds with its faults reported. That run still ended in global routing,
+50 minutes in: the incremental reroute after electrical repair and
+legalization is not given ``-allow_congestion``, and it stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: global_route.tcl, 53 GRT-0232
+
+So the top has no detailed route, GDS or sign-off run in this pass.
 
 Next: widen the outer strips (which moves the die outline and the spine),
 find why only the mirrored column overflows, and build the designed trunk up
