@@ -101,6 +101,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc
+if {[info procs clock_plan_after_tree] ne ""} {
+  clock_plan_after_tree
+}
 
 # ELECTRICAL REPAIR
 # The SDC holds scan_en, test_mode and the BIST select constant in each mode,

@@ -50,7 +50,8 @@ if {$repair_on_global_routes} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
-  -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
+  -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt \
+  {*}$congestion_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

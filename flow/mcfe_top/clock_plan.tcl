@@ -2,10 +2,13 @@
 # Each partition's root gate stands in the spine beside the partition's clk
 # pin, so the gated net is a stub and the top's tree reaches the gate where
 # the partition's clock enters. An x4 gate drives the partition's root
-# buffer and the stub.
+# buffer and the stub. The gates are taken off the clock net before the tree
+# is built and tapped into it afterwards (clock_plan_after_tree), at the
+# point that clocks the partition's registers level with the top's.
 set root_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set gap [expr {round(0.864 * $dbu)}]
+set ::root_gates {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "mcfe_port"} continue
   set clock_pin [$partition findITerm clk]
@@ -18,15 +21,180 @@ foreach partition [$block getInsts] {
   if {$gate eq "NULL"} { error "no clock gate drives [$partition getName]/clk" }
   $gate swapMaster $root_gate
 
+  # The pin lies just inside the abstract's outline, on the spine-side edge.
   lassign [$clock_pin getAvgXY] -> pin_x pin_y
   set box [$partition getBBox]
-  if {$pin_x >= [$box xMax]} {
+  if {[$box xMax] - $pin_x < $pin_x - [$box xMin]} {
     set x [expr {[$box xMax] + $gap}]
   } else {
     set x [expr {[$box xMin] - $gap - [$root_gate getWidth]}]
   }
   $gate setLocation $x [expr {$pin_y - [$root_gate getHeight] / 2}]
   $gate setPlacementStatus PLACED
-  puts "CTS [$gate getName] beside [$partition getName]/clk"
+
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  lappend ::root_gates [list $partition $gate]
+  puts "CTS [$gate getName] beside [$partition getName]/clk, off the tree"
 }
 detailed_placement
+
+# TRUNK AND ROOT GATE TAPS
+# A buffered trunk runs up the middle of the spine from the clk pin, with a
+# buffer at each partition row, and each root gate is fed from its row
+# through a buffer beside it. Partition inputs from the AXI ports count
+# their hold from the top's mean clock arrival, while a partition's own
+# insertion delay sits inside its timing view's hold times, so its clk pin
+# must lead the top's registers by about that delay. Delay buffers at the
+# root of the top's register tree set that lead for the latest partition,
+# and delay buffers ahead of each other root gate bring its partition's AXI
+# input hold slack at FF down to the margin.
+proc clock_plan_after_tree {} {
+  set block [ord::get_db_block]
+  set margin 20.0
+  set step 12.0
+  set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set root_term [$block findBTerm clk]
+  set root [$root_term getNet]
+
+  # TRUNK
+  set west_edge 0
+  set east_edge inf
+  set rows [dict create]
+  foreach entry $::root_gates {
+    lassign $entry partition gate
+    set box [$partition getBBox]
+    lassign [[$partition findITerm clk] getAvgXY] -> pin_x pin_y
+    if {[$box xMax] - $pin_x < $pin_x - [$box xMin]} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+    dict lappend rows [expr {round($pin_y)}] $gate
+  }
+  set centre [expr {($west_edge + $east_edge) / 2}]
+  set upstream $root
+  set row_nets [dict create]
+  set index 0
+  foreach row_y [lsort -integer [dict keys $rows]] {
+    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+    set net [odb::dbNet_create $block clk_trunk_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $centre $row_y
+    $buffer setPlacementStatus PLACED
+    foreach gate [dict get $rows $row_y] {
+      dict set row_nets $gate $net
+    }
+    set upstream $net
+    incr index
+  }
+
+  # TAPS
+  set index 0
+  foreach entry $::root_gates {
+    lassign $entry partition gate
+    set buffer [odb::dbInst_create $block $tap_master clk_root_tap_$index]
+    set net [odb::dbNet_create $block clk_root_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [dict get $row_nets $gate]
+    [$buffer findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # REGISTER TREE DELAY
+  set tree_roots {}
+  foreach load [$root getITerms] {
+    if {[$load isInputSignal] && ![string match clk_trunk_* [[$load getInst] getName]]} {
+      lappend tree_roots $load
+    }
+  }
+  set count 0
+  for {set round 0} {$round < 60} {incr round} {
+    set worst inf
+    foreach entry $::root_gates {
+      set worst [expr {min($worst, [root_hold_slack [lindex $entry 0]])}]
+    }
+    if {$worst >= $margin} break
+    set pad [odb::dbInst_create $block $pad_master clk_tree_delay_$count]
+    set net [odb::dbNet_create $block clk_tree_delay_net_$count]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $root
+    [$pad findITerm Y] connect $net
+    foreach load $tree_roots {
+      $load disconnect
+      $load connect $net
+    }
+    lassign [[lindex $tree_roots 0] getAvgXY] -> x y
+    $pad setLocation [expr {round($x)}] [expr {round($y)}]
+    $pad setPlacementStatus PLACED
+    set tree_roots [list [$pad findITerm A]]
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "CTS %d delay buffers at the root of the register tree, worst AXI input hold slack %.0f ps at FF" $count $worst]
+
+  # DELAY BUFFERS AHEAD OF THE ROOT GATES
+  set pads [dict create]
+  for {set round 0} {$round < 40} {incr round} {
+    set added 0
+    foreach entry $::root_gates {
+      lassign $entry partition gate
+      if {[root_hold_slack $partition] - $margin < $step} continue
+      set gate_clock [$gate findITerm CLK]
+      set upstream [$gate_clock getNet]
+      set pad [odb::dbInst_create $block $pad_master clk_root_pad_[$gate getId]_$round]
+      set net [odb::dbNet_create $block clk_root_pad_net_[$gate getId]_$round]
+      $net setSigType CLOCK
+      $gate_clock disconnect
+      [$pad findITerm A] connect $upstream
+      [$pad findITerm Y] connect $net
+      $gate_clock connect $net
+      $pad setLocation {*}[$gate getLocation]
+      $pad setPlacementStatus PLACED
+      dict incr pads $gate
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+
+  foreach entry $::root_gates {
+    lassign $entry partition gate
+    set added [expr {[dict exists $pads $gate] ? [dict get $pads $gate] : 0}]
+    puts [format "CTS %s: %d delay buffers, AXI input hold slack %.0f ps, clk at %.0f ps FF" \
+      [$partition getName] $added [root_hold_slack $partition] \
+      [fast_arrival [iterm_pin [$partition findITerm clk]]]]
+  }
+}
+
+# The worst hold slack at FF of a partition's AXI inputs, in ps.
+proc root_hold_slack {partition} {
+  set worst inf
+  foreach pin [get_pins [$partition getName]/axi_* -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq "inf"} { error "no hold check at the AXI inputs of [$partition getName]" }
+  return $worst
+}
+
+# The clock's rising arrival at a pin at FF, in ps, midway between early
+# and late.
+proc fast_arrival {pin} {
+  sta::worst_slack_cmd max   ;# brings the arrivals up to date
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk FF]} { error "no clk arrival at FF on [get_full_name $pin]" }
+  return [sta::time_sta_ui [dict get $times clk FF]]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}

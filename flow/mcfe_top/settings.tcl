@@ -1,7 +1,7 @@
 # FLOORPLAN
 set spine_width        40.0   ;# to be fixed from the first full pass's congestion map
 set channel_height     12.0
-set outer_strip        5.0    ;# AXI port buffers
+set outer_strip        8.0    ;# AXI port buffers; 5 um overflowed in the first full pass (run 9)
 set edge_strip         10.0   ;# ring, scan and DRAM buffers, north and south
 set size_step_x        0.432  ;# sites and M5 tracks
 set size_step_y        2.16   ;# rows and M4 tracks
