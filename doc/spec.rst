@@ -664,7 +664,10 @@ n sits on the outer edge beside ``u_portn``. The DRAM controller interface and
 edge.
 
 * Two partitions of 130 um, a 40 um spine and a 5 um strip on each outer edge
-  for the AXI port buffers make a width of 310 um.
+  for the AXI port buffers make a width of 310 um. The first full pass
+  overflowed in the west strip, so the strips are now 8 um (run 9's record),
+  and the routed partition of 133.27 um gives a die of 323.136 um by
+  444.96 um.
 * Four partitions of 92.5 um, three 12 um channels and a 10 um strip on the
   north and south edges for the ring, scan and DRAM buffers make a height of
   426 um.
@@ -686,12 +689,21 @@ pass.
 Clock tree
 ----------
 
-``clk`` enters at the south edge at the spine and runs up a trunk in the spine.
-Each root gate sits in the spine next to the ``clk`` pin of its partition. The
-top tree is built to the partition pins with their insertion delay taken from
-the partition timing views, so that spine registers and partition port
-registers are clocked together. ``ring_clk`` runs in a trunk from the north
-edge to the nine ring nodes. Flops and clock buffers use one threshold flavour.
+``clk`` enters at the south edge at the spine. The tool's tree clocks the top
+registers and clock gates, and a buffered trunk of its own runs up the middle
+of the spine, with one BUFx12 at each partition row. Each root gate sits in
+the spine next to the ``clk`` pin of its partition and is fed from its row
+through a BUFx4 beside it.
+
+A partition's insertion delay lies inside its timing view, so its ``clk`` pin
+must lead the top registers by about that delay (79 to 140 ps at FF). The
+lead is set from the hold budget of the AXI inputs, which count from the top
+registers' mean arrival: delay buffers at the root of the register tree hold
+the latest partition's AXI input hold slack at 20 ps or more at FF, and delay
+buffers ahead of each other root gate bring its own slack down to that margin
+(``flow/mcfe_top/clock_plan.tcl``). ``ring_clk`` comes
+from the north edge on the tool's tree. Flops and clock buffers use one
+threshold flavour.
 
 
 Power

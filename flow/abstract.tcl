@@ -11,9 +11,16 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extraction lands in the database only, and the timer reads it from a SPEF.
+set spef $::env(STAGE_DIR)/${level}_$corner_role.spef
+if {$corner eq "SS"} {
+  set spef $::env(STAGE_DIR)/$level.spef
+}
 if {$routed} {
   define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
   set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement
@@ -30,7 +37,4 @@ write_timing_model -library_name ${level}_$corner_role $::env(STAGE_DIR)/${level
 # PHYSICAL VIEW AND PARASITICS
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
-  if {$routed} {
-    write_spef $::env(STAGE_DIR)/$level.spef
-  }
 }

@@ -27,9 +27,9 @@ define global_and_detail
 	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/$(1).odb,$(3) $(4))
 endef
 
-# fill_and_stream LEVEL DIR EXTRA_INPUTS STREAM_ARGUMENTS STREAM_INPUTS
+# fill_and_stream LEVEL DIR EXTRA_INPUTS STREAM_ARGUMENTS STREAM_INPUTS ROUTED_DB
 define fill_and_stream
-	$(call openroad_stage,$(1),$(2)/final,$(1),finish.tcl,$(2)/route/5_4_rails.odb,$(3),$(2)/final/$(1).odb $(2)/final/$(1).def $(2)/final/$(1).v,func,SS)
+	$(call openroad_stage,$(1),$(2)/final,$(1),finish.tcl,$(6),$(3),$(2)/final/$(1).odb $(2)/final/$(1).def $(2)/final/$(1).v,func,SS)
 	$(FLOW_STAGE) $(2)/final/stream.sha256 \
 	  -i $(FLOW_ROOT)/flow/stream.sh $(2)/final/$(1).def $(5) \
 	  -k "$(shell klayout -v)" \
@@ -44,8 +44,14 @@ cts-port: place-port
 route-port: cts-port
 	$(call global_and_detail,mcfe_port,$(PORT_DIR),$(PORT_SDC),)
 
-final-port: route-port
-	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,)
+# ECO
+# Drivers of nets over 300 ps of slew on the routed partition's own
+# extraction are swapped to LVT in place, which keeps every wire.
+eco-port: route-port
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC),$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
+
+final-port: eco-port
+	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,,$(PORT_DIR)/eco/5_5_eco.odb)
 
 # The top's views of the routed partition, each corner in a session of its
 # own, with the extracted netlist's SPEF beside them.
@@ -53,13 +59,6 @@ views-port: final-port
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib $(PORT_DIR)/views/mcfe_port.spef,func,SS)
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
-
-# ECO
-# Drivers of nets over the slew limit in sign-off's parasitics of the routed
-# partition get a buffer, and their nets are routed again. It has not yet
-# routed clean, so it does not feed the partition's final database.
-eco-port: route-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(FLOW_BUILD)/signoff/mcfe_port/parasitics/SS.spef,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
 # TOP
 cts-top: place-top
@@ -69,4 +68,4 @@ route-top: cts-top
 	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)
 
 final-top: route-top
-	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM))
+	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/route/5_4_rails.odb)

@@ -14,8 +14,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction lands in the database only, and the timer reads it from a SPEF.
   define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(OUTPUT_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
   set wires "extracted wires"
 } else {
   set_wire_rc -clock -layer M5

@@ -3,7 +3,7 @@
 # on a 50 um grid, checkerboarded 25 um apart. Each 16 um bump lands on the M9
 # strap of its net below it, taken as five points over 12 um of the strap.
 # The strap centres follow flow/mcfe_top/power_grid.tcl (M9 pitch 25 um).
-DIE_WIDTH = 317.088
+DIE_WIDTH = 323.136
 DIE_HEIGHT = 444.96
 PITCH = 50.0
 VDD_STRAP = 8.74
