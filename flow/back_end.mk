@@ -48,7 +48,7 @@ route-port: cts-port
 # Drivers of nets over 300 ps of slew on the routed partition's own
 # extraction are swapped to LVT in place, which keeps every wire.
 eco-port: route-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC),$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
 final-port: eco-port
 	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,,$(PORT_DIR)/eco/5_5_eco.odb)
