@@ -15,7 +15,7 @@ mcfe_port,exceptions,12
 mcfe_port,hold_slack_ns,0.009338
 mcfe_port,max_delays_ns,1.25
 mcfe_port,period_ns,1.25
-mcfe_port,power_mw,15.1536
+mcfe_port,power_mw,15.1535
 mcfe_port,setup_slack_ns,0.003887
 mcfe_port,synth_cells,26708
 mcfe_port,timed_endpoints,35842
