@@ -3,7 +3,7 @@ LEVELS := mcfe_port mcfe_top
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci bench mutants early model lib signoff idle-power idle-power-fails clean
+.PHONY: all ci bench mutants early model lib signoff spine-usage idle-power idle-power-fails clean
 
 all: place
 
@@ -43,6 +43,12 @@ ci:
 # project's own checks. It takes hours and runs outside CI.
 signoff:
 	bash tools/signoff_all.sh
+
+# SPINE USE
+# Routed wire in the top's spine against its tracks, from the final DEF.
+spine-usage:
+	python3 tools/spine_usage.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  build/mcfe_port/views/mcfe_port.lef mcfe_port build/mcfe_top/final/mcfe_top.def
 
 # IDLE POWER
 # Sign-off's power check again, on the idle run's window, against the

@@ -1,5 +1,5 @@
 .PHONY: cts-port route-port final-port views-port eco-port
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 
 TIMING_MODES := func mbist shift
 PORT_STREAM  := $(PORT_DIR)/final/mcfe_port.gds
@@ -45,8 +45,8 @@ route-port: cts-port
 	$(call global_and_detail,mcfe_port,$(PORT_DIR),$(PORT_SDC),)
 
 # ECO
-# Drivers of nets over 300 ps of slew on the routed partition's own
-# extraction are swapped to LVT in place, which keeps every wire.
+# Drivers of nets over 300 ps of slew, and cells on failing setup paths, are
+# swapped to LVT in place on the routed database, which keeps every wire.
 eco-port: route-port
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
@@ -67,5 +67,8 @@ cts-top: place-top
 route-top: cts-top
 	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)
 
-final-top: route-top
-	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/route/5_4_rails.odb)
+eco-top: route-top
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/5_4_rails.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
+
+final-top: eco-top
+	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/eco/5_5_eco.odb)

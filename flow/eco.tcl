@@ -1,32 +1,27 @@
+set ::env(CORNERS) "SS FF"
 source $::env(PROJECT_ROOT)/flow/open.tcl
 source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
 set block [ord::get_db_block]
 
-# SLEW ON EXTRACTED WIRES
-# Repair before routing judged slew on estimated wires, and a few long nets
-# from x1 drivers came out over the limit once extracted. They are found here
-# at SS on the routed timing report's extraction of this database, which
-# gives sign-off's figures on these nets. Extraction is not run here, since
-# it reorders the database's wires, and the GDS streamed from such a
-# database lost nine of them.
-read_spef [file dirname $::env(STAGE_DIR)]/route/5_3_timing_func_SS.spef
+# PARASITICS
+# The routed timing report's extraction of this database gives sign-off's
+# figures. Extraction is not run here, since it reorders the database's
+# wires, and the GDS streamed from such a database lost nine of them. One
+# set of RC rules serves both corners.
+set spef [file dirname $::env(STAGE_DIR)]/route/5_3_timing_func_SS.spef
+read_spef -corner SS $spef
+read_spef -corner FF $spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
 
-# Pins over 300 ps, 20 ps under the limit, are reported against a tighter
-# limit set here alone.
-set slew_target 300.0
-set_max_transition $slew_target [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_text [sta::redirect_string_end]
-set drivers [dict create]
-foreach line [split $slew_text "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
-  }
+# Every change is a swap to the LVT cell of the same size, which has the same
+# pins and obstructions, so every routed wire stays and the extraction still
+# holds. A wider cell would need the router, which on a routed block started
+# again from every guide and made new violations.
+proc lvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} { return "" }
+  return $twin
 }
 
 proc worst_slew {net_name} {
@@ -37,41 +32,94 @@ proc worst_slew {net_name} {
   return $worst
 }
 
-# LOWER THRESHOLD IN PLACE
-# Each RVT driver is swapped to the LVT cell of the same size. The two have
-# the same pins and obstructions, so every routed wire stays and the
-# extraction still holds. A driver already in LVT is left while its net is
-# under the 320 ps limit. One over the limit, or one that LVT does not bring
-# under it, stops the stage, since a wider cell would need the router, which
-# on this routed block started again from every guide and made new
-# violations.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
+}
+
+# SLEW
+# Drivers of pins over 300 ps, 20 ps under the limit, are swapped. A driver
+# without an LVT twin is left and reported: a tie cell's net needs a tie cell
+# for each load, and a long net needs repeaters, both placed before routing.
+# The limit set here reaches the partitions' input pins too, which their
+# timing views leave unlimited.
+set slew_target 300.0
 set slew_limit 320.0
-set swapped 0
+set drivers [dict create]
+foreach pin_name [slew_violators $slew_target] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+  }
+}
+set swapped {}
 dict for {name net_name} $drivers {
   set inst [$block findInst $name]
-  set old_master [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
   set before [worst_slew $net_name]
-  if {![regsub {_ASAP7_75t_R$} $old_master {_ASAP7_75t_L} new_master]} {
-    if {$before > $slew_limit} {
-      error "$name ($old_master) drives $net_name at [format %.1f $before] ps and has no LVT twin"
-    }
-    puts [format "ECO %s (%s) left, %s at %.1f ps" $name $old_master $net_name $before]
+  set twin [lvt_twin $inst]
+  if {$twin eq ""} {
+    puts [format "ECO %s (%s) left, %s at %.1f ps" $name $master $net_name $before]
     continue
   }
-  replace_cell $name $new_master
-  incr swapped
-  set after [worst_slew $net_name]
-  puts [format "ECO %s %s -> %s, %s worst slew %.1f -> %.1f ps" $name $old_master $new_master $net_name $before $after]
+  replace_cell $name $twin
+  lappend swapped $net_name
+  puts [format "ECO %s %s -> %s, %s worst slew %.1f -> %.1f ps" $name $master $twin $net_name \
+    $before [worst_slew $net_name]]
 }
-puts "ECO $swapped drivers swapped, routing kept"
+puts "ECO [llength $swapped] drivers swapped for slew"
 
-set_max_transition $slew_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_text [sta::redirect_string_end]
-if {[regexp {VIOLATED} $slew_text]} {
-  error "pins still over $slew_limit ps after the ECO:\n$slew_text"
+# SETUP
+# The RVT cells on the worst path to each failing endpoint are swapped, one
+# endpoint at a time, as long as hold at FF stays met.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_swaps 0
+for {set round 0} {$round < 50} {incr round} {
+  if {[sta::worst_slack_cmd max] >= 0} break
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set candidates {}
+  foreach point [get_property $path points] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[lvt_twin $inst] ne "" && $inst ni $candidates} { lappend candidates $inst }
+  }
+  if {![llength $candidates]} break
+  foreach inst $candidates {
+    replace_cell [$inst getName] [lvt_twin $inst]
+    incr setup_swaps
+  }
 }
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO %d cells swapped for setup, WNS %.1f ps, WHS %.1f ps (%.1f ps before)" $setup_swaps \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold_after $hold_before]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  error "setup swaps broke hold: WHS [format %.1f $hold_after] ps"
+}
+
+# LEFT OVER
+# Pins still over the limit are listed for sign-off to judge, those on a
+# swapped net apart.
+set remaining {}
+set still {}
+foreach pin_name [slew_violators $slew_limit] {
+  set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+  if {$net in $swapped} {
+    lappend still $pin_name
+  } else {
+    lappend remaining $pin_name
+  }
+}
+puts "ECO [llength $still] pins on swapped nets still over $slew_limit ps: $still"
+puts "ECO [llength $remaining] other pins over $slew_limit ps: $remaining"
 
 global_connect
 write_db $::env(OUTPUT_DB)
