@@ -109,9 +109,11 @@ First review
      - SRAM clocks gated by their enables in the wrappers. Power and IR read a
        copy of the Liberty without its placeholder power groups, so each
        active SRAM counts 1.5 mW.
-     - signoff power and ir at both levels. Run 8: the partition's macro
+     - signoff power and ir at both levels. Run 10: the partition's macro
        power is 9.01 mW, 1.5 mW for each of its six register files plus
-       15 uW from their Liberty, and its IR drop 0.17%
+       15 uW from their Liberty, and its IR drop 0.17%. Run 11: the top's
+       IR drop was not measured, since its grid was cut off in the east AXI
+       strip
    * - 12
      - With the root gates open, the clock gates, SRAM clock pins and tree wire
        of eight partitions come to about 2.9 pJ a cycle, so idle power cannot
@@ -121,9 +123,9 @@ First review
        ``awvalid``, ``wvalid`` or ``arvalid`` seen in the top, with readies low
        while stopped.
      - ``test=idle`` and ``test=workload``, signoff power and ir of each run on
-       the final netlists, and their ratio (``make idle-power``). Run 8: the
-       partition's standard cells draw 0.06 mW idle against 6.14 mW under
-       load; the whole design's ratio waits for the top's runs
+       the final netlists, and their ratio (``make idle-power``). Runs 10
+       and 11: the whole design's standard cells draw 2.29 mW idle against
+       55.67 mW under load (4.1%), a partition's 0.06 mW against 6.14 mW
    * - 13
      - The selector path is about 1,470 ps in RVT at SS with OCV, uncertainty
        and the derated SRAM setup, and hold buffers on the shared mux output
@@ -131,8 +133,8 @@ First review
      - medium
      - Selector cone in LVT, SLVT only where needed. Hold repair for mbist on
        the BIST leg ahead of the mux.
-     - placed timing at SS in func and mbist. Run 8: after routing, setup
-       at SS is met by 3.9 ps in func and 15.4 ps in mbist, with 0.1% of cells
+     - placed timing at SS in func and mbist. Run 10: after routing, setup
+       at SS is met by 3.9 ps in func and 44.0 ps in mbist, with 0.1% of cells
        SLVT, and hold repair in mbist ran with the mux-to-SRAM nets held
        untouched
    * - 14
@@ -141,7 +143,7 @@ First review
      - low
      - Start at 130 x 92.5 um (about 12,000 um2), die about 310 x 426 um,
        corrected after the first synthesis.
-     - floorplan check in CI. Run 8: 50.7% on 133.27 x 97.20 um
+     - floorplan check in CI. Run 10: 50.7% on 133.27 x 97.20 um
 
 Second review
 -------------

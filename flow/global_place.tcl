@@ -13,6 +13,14 @@ set_dont_use *_ASAP7_75t_SL
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# TIE CELLS
+# A level that asks for it gets a tie cell beside each load, since a tie cell
+# whose loads spread over the die breaks the slew limit.
+if {[info exists split_tie_cells] && $split_tie_cells} {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+  repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -28,10 +28,17 @@ run stage reached                level        WNS func   TNS func   hold     ove
 9   global route (overflow       mcfe_top     -17.0 ps   -17.0 ps   +5.6 ps  4,954      n/a   0.1411 mm2    06_top_first_route.rst
     allowed), after the tree                  (own STA,  (own STA)  (FF)     resources         die
                                               tree)
+10  GDS, slew ECO, full         mcfe_port    +3.9 ps    0          +9.3 ps  0          0     12,954 um2    07_partition_eco.rst
+    sign-off (PASS)                                                 (FF)                          die, 50.7%
+11  GDS, ECO, full sign-off     mcfe_top     +10.4 ps   0          -2.8 ps  0          0     0.1438 mm2    08_top_full_pass.rst
+    (FAIL: grid, LVS, IR,                                           (FF)                          die
+    slew, hold, clocks)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Runs 7 and 8 are timed on extracted parasitics with propagated clocks, run
-9 on placement parasitics after the clock tree; run 8's figures are
-sign-off's own, the worst over func, shift and mbist at SS and FF.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
-run 8. Pictures of the placed and routed levels are in ``pictures/``.
+Runs 8, 10 and 11 are timed by sign-off on its own extraction with propagated
+clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
+are our own timing on a routed database, which then read no wire parasitics
+at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
+on placement parasitics after the clock tree. ``signoff.csv`` holds the
+figures that ``signoff run --record`` wrote for runs 10 and 11. Pictures of
+the placed and routed levels are in ``pictures/``.

@@ -7,14 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5 and M6 straps serve the spine, channels and strips; the
 # partitions block those layers. The top's own cells are sparse there, so
-# the straps stand 2.5 times the partition's pitch apart. M7 straps land on the partitions' M6 pins,
+# the straps stand 2.5 times the partition's pitch apart, offset so that a
+# pair lands in each 8 um outer strip (at 1.08 the east strip had none, and
+# its rails were cut off). M7 straps land on the partitions' M6 pins,
 # and M8 and M9 carry the supply over the whole die to the bump grid.
 # The cut pitches keep pdngen's M6-M7 and M8-M9 via arrays within the
 # deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 3.78
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0

@@ -22,3 +22,4 @@ set scan_ring_chain    124
 
 # PLACEMENT
 set place_density      0.50
+set split_tie_cells    1      ;# one TIELO drove the 32 constant AXI outputs across the die
