@@ -63,7 +63,7 @@ foreach pin_name [slew_violators $slew_target] {
 }
 set swapped {}
 dict for {name net_name} $drivers {
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set master [[$inst getMaster] getName]
   set before [worst_slew $net_name]
   set twin [lvt_twin $inst]
