@@ -111,9 +111,9 @@ First review
        active SRAM counts 1.5 mW.
      - signoff power and ir at both levels. Run 10: the partition's macro
        power is 9.01 mW, 1.5 mW for each of its six register files plus
-       15 uW from their Liberty, and its IR drop 0.17%. Run 11: the top's
-       IR drop was not measured, since its grid was cut off in the east AXI
-       strip
+       15 uW from their Liberty, and its IR drop 0.17%. Run 12: the top's
+       VDD drop is 2.22% against its 2.0%, VSS within (run 11 could not
+       measure it, its grid being cut off in the east AXI strip)
    * - 12
      - With the root gates open, the clock gates, SRAM clock pins and tree wire
        of eight partitions come to about 2.9 pJ a cycle, so idle power cannot

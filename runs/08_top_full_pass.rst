@@ -111,3 +111,33 @@ figures pass (SLVT 0.1%, utilization 75.6% of the core with the partitions),
 and flat timing of both levels fails on hold in all six sessions (worst
 -7.9 ps at SS, -5.3 ps across the boundary at u_port3) with setup met
 (+3.9 ps, inside a partition).
+
+Run 12: grid offset and tie cells
+---------------------------------
+
+The same flow with the M5 offset at 3.78 um and a tie cell for each load
+(45 TIELO cells), from the floorplan on. Global routing again had no
+overflow, and detailed routing reached 0 violations in seven rounds. The
+ECO swapped 136 drivers for slew and found no RVT cell to swap on the
+failing setup paths. Sign-off ran on it for grid, LVS, IR, electrical,
+slack and clocks only (``--only``, its own ``--out``), DRC being an hour at
+this level:
+
+* grid and LVS now pass: every rail reaches the grid, and no net is open;
+* slew: 1 pin over the limit (323 ps), against 33;
+* setup misses by 19.8 ps at SS on three ``u_clock_control`` registers
+  behind the hold-buffer chain from ``axi2_arvalid``, which run 11's ECO had
+  mended by swapping that chain to LVT. Here our own routed timing read
+  +2.9 ps on the same path, so the ECO left it;
+* hold misses by 20.9 ps at FF on 7 endpoints, scan inputs of
+  ``u_arbiter`` among them.
+
+* IR, now measurable: VDD drops 2.22% against the top's 2.0% (15.6 mV, at
+  u_port7 in the north-east), VSS passes;
+* clocks: 6 port registers more than 62.5 ps from the mean (84 ps), and 3
+  clock pins over 60 ps of slew at TT (75.5 ps).
+
+The hold-buffer chains on the AXI valid inputs into ``u_clock_control``
+come from hold repair against those registers' late clock (they are the
+ones over the port skew limit), so the lasting fix is in the tree, not in
+the ECO.

@@ -33,9 +33,12 @@ run stage reached                level        WNS func   TNS func   hold     ove
 11  GDS, ECO, full sign-off     mcfe_top     +10.4 ps   0          -2.8 ps  0          0     0.1438 mm2    08_top_full_pass.rst
     (FAIL: grid, LVS, IR,                                           (FF)                          die
     slew, hold, clocks)
+12  GDS, ECO, sign-off of grid, mcfe_top     -19.8 ps   -49.1 ps   -20.9 ps 0          n/a   0.1438 mm2    08_top_full_pass.rst
+    LVS, IR, electrical,                                            (FF)                          die
+    slack, clocks
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Runs 8, 10 and 11 are timed by sign-off on its own extraction with propagated
+Runs 8, 10, 11 and 12 are timed by sign-off on its own extraction with propagated
 clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
