@@ -25,7 +25,7 @@ margin. The strips are 8 um, which makes the die 323.136 um wide.
 clock tree stage (own STA,       run 9             run 11
 placement parasitics)
 ================================ ================= =================
-partition ``clk`` pins          440 to 520 ps     205 to 215 ps
+partition ``clk`` pins           440 to 520 ps     205 to 215 ps
                                  (SS)              (FF)
 AXI input hold before repair     268 buffers on    slack +21 to
                                  each of u_port0   +31 ps at FF

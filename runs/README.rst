@@ -24,16 +24,16 @@ run stage reached                level        WNS func   TNS func   hold     ove
     (trial, not a commit)                     (own STA)  ports left                               die
                                                          out)
 8   GDS, full sign-off           mcfe_port    +3.9 ps    0          +9.3 ps  0          0     12,954 um2    05_partition_full_pass.rst
-                                                                    (FF)                          die, 50.7%
+                                                                    (FF)                      die, 50.7%
 9   global route (overflow       mcfe_top     -17.0 ps   -17.0 ps   +5.6 ps  4,954      n/a   0.1411 mm2    06_top_first_route.rst
     allowed), after the tree                  (own STA,  (own STA)  (FF)     resources         die
                                               tree)
-10  GDS, slew ECO, full         mcfe_port    +3.9 ps    0          +9.3 ps  0          0     12,954 um2    07_partition_eco.rst
-    sign-off (PASS)                                                 (FF)                          die, 50.7%
-11  GDS, ECO, full sign-off     mcfe_top     +10.4 ps   0          -2.8 ps  0          0     0.1438 mm2    08_top_full_pass.rst
+10  GDS, slew ECO, full          mcfe_port    +3.9 ps    0          +9.3 ps  0          0     12,954 um2    07_partition_eco.rst
+    sign-off (PASS)                                                 (FF)                      die, 50.7%
+11  GDS, ECO, full sign-off      mcfe_top     +10.4 ps   0          -2.8 ps  0          0     0.1438 mm2    08_top_full_pass.rst
     (FAIL: grid, LVS, IR,                                           (FF)                          die
     slew, hold, clocks)
-12  GDS, ECO, sign-off of grid, mcfe_top     -19.8 ps   -49.1 ps   -20.9 ps 0          n/a   0.1438 mm2    08_top_full_pass.rst
+12  GDS, ECO, sign-off of grid,  mcfe_top     -19.8 ps   -49.1 ps   -20.9 ps 0          n/a   0.1438 mm2    08_top_full_pass.rst
     LVS, IR, electrical,                                            (FF)                          die
     slack, clocks
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
