@@ -137,6 +137,10 @@ this level:
 * clocks: 6 port registers more than 62.5 ps from the mean (84 ps), and 3
   clock pins over 60 ps of slew at TT (75.5 ps).
 
+Flat timing of both levels on this layout (``make flat-timing`` with run
+12's netlist and parasitics) fails in all six sessions: setup -9.8 ps at SS
+in func and mbist, hold -20.9 ps at FF and -11.8 ps at SS.
+
 The hold-buffer chains on the AXI valid inputs into ``u_clock_control``
 come from hold repair against those registers' late clock (they are the
 ones over the port skew limit), so the lasting fix is in the tree, not in
