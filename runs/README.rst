@@ -44,4 +44,9 @@ are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote for runs 10 and 11. Pictures of
-the placed and routed levels are in ``pictures/``.
+the placed and routed levels are in ``pictures/``: ``mcfe_port_final.png``
+(the layout of runs 8 and 10, which differ only in nine cells' threshold),
+``mcfe_top_final.png`` (run 11) and ``mcfe_top_final_run12.png`` (run 12).
+
+Runs 10, 11 and 12 were built by the flow of commits 920a16e, f373746 and
+fc7c569 respectively.
