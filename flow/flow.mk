@@ -89,7 +89,7 @@ floorplan-top: synth-top views-port
 
 place-top: floorplan-top
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/place,3_1_scan,scan_swap.tcl,$(TOP_DIR)/floorplan/2_5_taps.odb,$(PORT_VIEWS),$(TOP_DIR)/place/3_1_scan.odb $(TOP_DIR)/place/scan_chains.txt,func,SS)
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/place,mcfe_top,global_place.tcl,$(TOP_DIR)/place/3_1_scan.odb,$(TOP_SDC) $(PORT_VIEWS),$(TOP_DIR)/place/mcfe_top.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/place,mcfe_top,global_place.tcl,$(TOP_DIR)/place/3_1_scan.odb,$(TOP_SDC) $(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/place_plan.tcl,$(TOP_DIR)/place/mcfe_top.odb,func,SS)
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/place,3_3_supplies,check_supplies.tcl,$(TOP_DIR)/place/mcfe_top.odb,$(PORT_VIEWS),$(TOP_DIR)/place/3_3_supplies.rpt,func,SS)
 	$(foreach mode,func mbist shift,\
 	  $(call openroad_stage,mcfe_top,$(TOP_DIR)/place,3_4_timing_$(mode),timing_report.tcl,$(TOP_DIR)/place/mcfe_top.odb,$(TOP_SDC) $(PORT_VIEWS),$(TOP_DIR)/place/3_4_timing_$(mode).rpt,$(mode),SS)$(newline))

@@ -21,8 +21,20 @@ if {[info exists split_tie_cells] && $split_tie_cells} {
   repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 }
 
+# LEVEL PLACEMENT PLAN
+# A level's plan may pin cells (::pinned_cells) for global placement; they
+# are released to the legalizer after it.
+set ::pinned_cells {}
+set place_plan $::env(PROJECT_ROOT)/flow/$level/place_plan.tcl
+if {[file exists $place_plan]} {
+  source $place_plan
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+foreach inst $::pinned_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -89,108 +89,108 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # Bump feed points, written by tools/bump_sources.py
 sources.VDD = [
-  ["M9", 33.74, 19.0], ["M9", 33.74, 22.0], ["M9", 33.74, 25.0], ["M9", 33.74, 28.0], ["M9", 33.74, 31.0],
-  ["M9", 33.74, 69.0], ["M9", 33.74, 72.0], ["M9", 33.74, 75.0], ["M9", 33.74, 78.0], ["M9", 33.74, 81.0],
-  ["M9", 33.74, 119.0], ["M9", 33.74, 122.0], ["M9", 33.74, 125.0], ["M9", 33.74, 128.0], ["M9", 33.74, 131.0],
-  ["M9", 33.74, 169.0], ["M9", 33.74, 172.0], ["M9", 33.74, 175.0], ["M9", 33.74, 178.0], ["M9", 33.74, 181.0],
-  ["M9", 33.74, 219.0], ["M9", 33.74, 222.0], ["M9", 33.74, 225.0], ["M9", 33.74, 228.0], ["M9", 33.74, 231.0],
-  ["M9", 33.74, 269.0], ["M9", 33.74, 272.0], ["M9", 33.74, 275.0], ["M9", 33.74, 278.0], ["M9", 33.74, 281.0],
-  ["M9", 33.74, 319.0], ["M9", 33.74, 322.0], ["M9", 33.74, 325.0], ["M9", 33.74, 328.0], ["M9", 33.74, 331.0],
-  ["M9", 33.74, 369.0], ["M9", 33.74, 372.0], ["M9", 33.74, 375.0], ["M9", 33.74, 378.0], ["M9", 33.74, 381.0],
-  ["M9", 33.74, 419.0], ["M9", 33.74, 422.0], ["M9", 33.74, 425.0], ["M9", 33.74, 428.0], ["M9", 33.74, 431.0],
-  ["M9", 83.74, 19.0], ["M9", 83.74, 22.0], ["M9", 83.74, 25.0], ["M9", 83.74, 28.0], ["M9", 83.74, 31.0],
-  ["M9", 83.74, 69.0], ["M9", 83.74, 72.0], ["M9", 83.74, 75.0], ["M9", 83.74, 78.0], ["M9", 83.74, 81.0],
-  ["M9", 83.74, 119.0], ["M9", 83.74, 122.0], ["M9", 83.74, 125.0], ["M9", 83.74, 128.0], ["M9", 83.74, 131.0],
-  ["M9", 83.74, 169.0], ["M9", 83.74, 172.0], ["M9", 83.74, 175.0], ["M9", 83.74, 178.0], ["M9", 83.74, 181.0],
-  ["M9", 83.74, 219.0], ["M9", 83.74, 222.0], ["M9", 83.74, 225.0], ["M9", 83.74, 228.0], ["M9", 83.74, 231.0],
-  ["M9", 83.74, 269.0], ["M9", 83.74, 272.0], ["M9", 83.74, 275.0], ["M9", 83.74, 278.0], ["M9", 83.74, 281.0],
-  ["M9", 83.74, 319.0], ["M9", 83.74, 322.0], ["M9", 83.74, 325.0], ["M9", 83.74, 328.0], ["M9", 83.74, 331.0],
-  ["M9", 83.74, 369.0], ["M9", 83.74, 372.0], ["M9", 83.74, 375.0], ["M9", 83.74, 378.0], ["M9", 83.74, 381.0],
-  ["M9", 83.74, 419.0], ["M9", 83.74, 422.0], ["M9", 83.74, 425.0], ["M9", 83.74, 428.0], ["M9", 83.74, 431.0],
-  ["M9", 133.74, 19.0], ["M9", 133.74, 22.0], ["M9", 133.74, 25.0], ["M9", 133.74, 28.0], ["M9", 133.74, 31.0],
-  ["M9", 133.74, 69.0], ["M9", 133.74, 72.0], ["M9", 133.74, 75.0], ["M9", 133.74, 78.0], ["M9", 133.74, 81.0],
-  ["M9", 133.74, 119.0], ["M9", 133.74, 122.0], ["M9", 133.74, 125.0], ["M9", 133.74, 128.0], ["M9", 133.74, 131.0],
-  ["M9", 133.74, 169.0], ["M9", 133.74, 172.0], ["M9", 133.74, 175.0], ["M9", 133.74, 178.0], ["M9", 133.74, 181.0],
-  ["M9", 133.74, 219.0], ["M9", 133.74, 222.0], ["M9", 133.74, 225.0], ["M9", 133.74, 228.0], ["M9", 133.74, 231.0],
-  ["M9", 133.74, 269.0], ["M9", 133.74, 272.0], ["M9", 133.74, 275.0], ["M9", 133.74, 278.0], ["M9", 133.74, 281.0],
-  ["M9", 133.74, 319.0], ["M9", 133.74, 322.0], ["M9", 133.74, 325.0], ["M9", 133.74, 328.0], ["M9", 133.74, 331.0],
-  ["M9", 133.74, 369.0], ["M9", 133.74, 372.0], ["M9", 133.74, 375.0], ["M9", 133.74, 378.0], ["M9", 133.74, 381.0],
-  ["M9", 133.74, 419.0], ["M9", 133.74, 422.0], ["M9", 133.74, 425.0], ["M9", 133.74, 428.0], ["M9", 133.74, 431.0],
-  ["M9", 183.74, 19.0], ["M9", 183.74, 22.0], ["M9", 183.74, 25.0], ["M9", 183.74, 28.0], ["M9", 183.74, 31.0],
-  ["M9", 183.74, 69.0], ["M9", 183.74, 72.0], ["M9", 183.74, 75.0], ["M9", 183.74, 78.0], ["M9", 183.74, 81.0],
-  ["M9", 183.74, 119.0], ["M9", 183.74, 122.0], ["M9", 183.74, 125.0], ["M9", 183.74, 128.0], ["M9", 183.74, 131.0],
-  ["M9", 183.74, 169.0], ["M9", 183.74, 172.0], ["M9", 183.74, 175.0], ["M9", 183.74, 178.0], ["M9", 183.74, 181.0],
-  ["M9", 183.74, 219.0], ["M9", 183.74, 222.0], ["M9", 183.74, 225.0], ["M9", 183.74, 228.0], ["M9", 183.74, 231.0],
-  ["M9", 183.74, 269.0], ["M9", 183.74, 272.0], ["M9", 183.74, 275.0], ["M9", 183.74, 278.0], ["M9", 183.74, 281.0],
-  ["M9", 183.74, 319.0], ["M9", 183.74, 322.0], ["M9", 183.74, 325.0], ["M9", 183.74, 328.0], ["M9", 183.74, 331.0],
-  ["M9", 183.74, 369.0], ["M9", 183.74, 372.0], ["M9", 183.74, 375.0], ["M9", 183.74, 378.0], ["M9", 183.74, 381.0],
-  ["M9", 183.74, 419.0], ["M9", 183.74, 422.0], ["M9", 183.74, 425.0], ["M9", 183.74, 428.0], ["M9", 183.74, 431.0],
-  ["M9", 233.74, 19.0], ["M9", 233.74, 22.0], ["M9", 233.74, 25.0], ["M9", 233.74, 28.0], ["M9", 233.74, 31.0],
-  ["M9", 233.74, 69.0], ["M9", 233.74, 72.0], ["M9", 233.74, 75.0], ["M9", 233.74, 78.0], ["M9", 233.74, 81.0],
-  ["M9", 233.74, 119.0], ["M9", 233.74, 122.0], ["M9", 233.74, 125.0], ["M9", 233.74, 128.0], ["M9", 233.74, 131.0],
-  ["M9", 233.74, 169.0], ["M9", 233.74, 172.0], ["M9", 233.74, 175.0], ["M9", 233.74, 178.0], ["M9", 233.74, 181.0],
-  ["M9", 233.74, 219.0], ["M9", 233.74, 222.0], ["M9", 233.74, 225.0], ["M9", 233.74, 228.0], ["M9", 233.74, 231.0],
-  ["M9", 233.74, 269.0], ["M9", 233.74, 272.0], ["M9", 233.74, 275.0], ["M9", 233.74, 278.0], ["M9", 233.74, 281.0],
-  ["M9", 233.74, 319.0], ["M9", 233.74, 322.0], ["M9", 233.74, 325.0], ["M9", 233.74, 328.0], ["M9", 233.74, 331.0],
-  ["M9", 233.74, 369.0], ["M9", 233.74, 372.0], ["M9", 233.74, 375.0], ["M9", 233.74, 378.0], ["M9", 233.74, 381.0],
-  ["M9", 233.74, 419.0], ["M9", 233.74, 422.0], ["M9", 233.74, 425.0], ["M9", 233.74, 428.0], ["M9", 233.74, 431.0],
-  ["M9", 283.74, 19.0], ["M9", 283.74, 22.0], ["M9", 283.74, 25.0], ["M9", 283.74, 28.0], ["M9", 283.74, 31.0],
-  ["M9", 283.74, 69.0], ["M9", 283.74, 72.0], ["M9", 283.74, 75.0], ["M9", 283.74, 78.0], ["M9", 283.74, 81.0],
-  ["M9", 283.74, 119.0], ["M9", 283.74, 122.0], ["M9", 283.74, 125.0], ["M9", 283.74, 128.0], ["M9", 283.74, 131.0],
-  ["M9", 283.74, 169.0], ["M9", 283.74, 172.0], ["M9", 283.74, 175.0], ["M9", 283.74, 178.0], ["M9", 283.74, 181.0],
-  ["M9", 283.74, 219.0], ["M9", 283.74, 222.0], ["M9", 283.74, 225.0], ["M9", 283.74, 228.0], ["M9", 283.74, 231.0],
-  ["M9", 283.74, 269.0], ["M9", 283.74, 272.0], ["M9", 283.74, 275.0], ["M9", 283.74, 278.0], ["M9", 283.74, 281.0],
-  ["M9", 283.74, 319.0], ["M9", 283.74, 322.0], ["M9", 283.74, 325.0], ["M9", 283.74, 328.0], ["M9", 283.74, 331.0],
-  ["M9", 283.74, 369.0], ["M9", 283.74, 372.0], ["M9", 283.74, 375.0], ["M9", 283.74, 378.0], ["M9", 283.74, 381.0],
-  ["M9", 283.74, 419.0], ["M9", 283.74, 422.0], ["M9", 283.74, 425.0], ["M9", 283.74, 428.0], ["M9", 283.74, 431.0],
+  ["M9", 33.64, 19.0], ["M9", 33.64, 22.0], ["M9", 33.64, 25.0], ["M9", 33.64, 28.0], ["M9", 33.64, 31.0],
+  ["M9", 33.64, 69.0], ["M9", 33.64, 72.0], ["M9", 33.64, 75.0], ["M9", 33.64, 78.0], ["M9", 33.64, 81.0],
+  ["M9", 33.64, 119.0], ["M9", 33.64, 122.0], ["M9", 33.64, 125.0], ["M9", 33.64, 128.0], ["M9", 33.64, 131.0],
+  ["M9", 33.64, 169.0], ["M9", 33.64, 172.0], ["M9", 33.64, 175.0], ["M9", 33.64, 178.0], ["M9", 33.64, 181.0],
+  ["M9", 33.64, 219.0], ["M9", 33.64, 222.0], ["M9", 33.64, 225.0], ["M9", 33.64, 228.0], ["M9", 33.64, 231.0],
+  ["M9", 33.64, 269.0], ["M9", 33.64, 272.0], ["M9", 33.64, 275.0], ["M9", 33.64, 278.0], ["M9", 33.64, 281.0],
+  ["M9", 33.64, 319.0], ["M9", 33.64, 322.0], ["M9", 33.64, 325.0], ["M9", 33.64, 328.0], ["M9", 33.64, 331.0],
+  ["M9", 33.64, 369.0], ["M9", 33.64, 372.0], ["M9", 33.64, 375.0], ["M9", 33.64, 378.0], ["M9", 33.64, 381.0],
+  ["M9", 33.64, 419.0], ["M9", 33.64, 422.0], ["M9", 33.64, 425.0], ["M9", 33.64, 428.0], ["M9", 33.64, 431.0],
+  ["M9", 83.64, 19.0], ["M9", 83.64, 22.0], ["M9", 83.64, 25.0], ["M9", 83.64, 28.0], ["M9", 83.64, 31.0],
+  ["M9", 83.64, 69.0], ["M9", 83.64, 72.0], ["M9", 83.64, 75.0], ["M9", 83.64, 78.0], ["M9", 83.64, 81.0],
+  ["M9", 83.64, 119.0], ["M9", 83.64, 122.0], ["M9", 83.64, 125.0], ["M9", 83.64, 128.0], ["M9", 83.64, 131.0],
+  ["M9", 83.64, 169.0], ["M9", 83.64, 172.0], ["M9", 83.64, 175.0], ["M9", 83.64, 178.0], ["M9", 83.64, 181.0],
+  ["M9", 83.64, 219.0], ["M9", 83.64, 222.0], ["M9", 83.64, 225.0], ["M9", 83.64, 228.0], ["M9", 83.64, 231.0],
+  ["M9", 83.64, 269.0], ["M9", 83.64, 272.0], ["M9", 83.64, 275.0], ["M9", 83.64, 278.0], ["M9", 83.64, 281.0],
+  ["M9", 83.64, 319.0], ["M9", 83.64, 322.0], ["M9", 83.64, 325.0], ["M9", 83.64, 328.0], ["M9", 83.64, 331.0],
+  ["M9", 83.64, 369.0], ["M9", 83.64, 372.0], ["M9", 83.64, 375.0], ["M9", 83.64, 378.0], ["M9", 83.64, 381.0],
+  ["M9", 83.64, 419.0], ["M9", 83.64, 422.0], ["M9", 83.64, 425.0], ["M9", 83.64, 428.0], ["M9", 83.64, 431.0],
+  ["M9", 133.64, 19.0], ["M9", 133.64, 22.0], ["M9", 133.64, 25.0], ["M9", 133.64, 28.0], ["M9", 133.64, 31.0],
+  ["M9", 133.64, 69.0], ["M9", 133.64, 72.0], ["M9", 133.64, 75.0], ["M9", 133.64, 78.0], ["M9", 133.64, 81.0],
+  ["M9", 133.64, 119.0], ["M9", 133.64, 122.0], ["M9", 133.64, 125.0], ["M9", 133.64, 128.0], ["M9", 133.64, 131.0],
+  ["M9", 133.64, 169.0], ["M9", 133.64, 172.0], ["M9", 133.64, 175.0], ["M9", 133.64, 178.0], ["M9", 133.64, 181.0],
+  ["M9", 133.64, 219.0], ["M9", 133.64, 222.0], ["M9", 133.64, 225.0], ["M9", 133.64, 228.0], ["M9", 133.64, 231.0],
+  ["M9", 133.64, 269.0], ["M9", 133.64, 272.0], ["M9", 133.64, 275.0], ["M9", 133.64, 278.0], ["M9", 133.64, 281.0],
+  ["M9", 133.64, 319.0], ["M9", 133.64, 322.0], ["M9", 133.64, 325.0], ["M9", 133.64, 328.0], ["M9", 133.64, 331.0],
+  ["M9", 133.64, 369.0], ["M9", 133.64, 372.0], ["M9", 133.64, 375.0], ["M9", 133.64, 378.0], ["M9", 133.64, 381.0],
+  ["M9", 133.64, 419.0], ["M9", 133.64, 422.0], ["M9", 133.64, 425.0], ["M9", 133.64, 428.0], ["M9", 133.64, 431.0],
+  ["M9", 183.64, 19.0], ["M9", 183.64, 22.0], ["M9", 183.64, 25.0], ["M9", 183.64, 28.0], ["M9", 183.64, 31.0],
+  ["M9", 183.64, 69.0], ["M9", 183.64, 72.0], ["M9", 183.64, 75.0], ["M9", 183.64, 78.0], ["M9", 183.64, 81.0],
+  ["M9", 183.64, 119.0], ["M9", 183.64, 122.0], ["M9", 183.64, 125.0], ["M9", 183.64, 128.0], ["M9", 183.64, 131.0],
+  ["M9", 183.64, 169.0], ["M9", 183.64, 172.0], ["M9", 183.64, 175.0], ["M9", 183.64, 178.0], ["M9", 183.64, 181.0],
+  ["M9", 183.64, 219.0], ["M9", 183.64, 222.0], ["M9", 183.64, 225.0], ["M9", 183.64, 228.0], ["M9", 183.64, 231.0],
+  ["M9", 183.64, 269.0], ["M9", 183.64, 272.0], ["M9", 183.64, 275.0], ["M9", 183.64, 278.0], ["M9", 183.64, 281.0],
+  ["M9", 183.64, 319.0], ["M9", 183.64, 322.0], ["M9", 183.64, 325.0], ["M9", 183.64, 328.0], ["M9", 183.64, 331.0],
+  ["M9", 183.64, 369.0], ["M9", 183.64, 372.0], ["M9", 183.64, 375.0], ["M9", 183.64, 378.0], ["M9", 183.64, 381.0],
+  ["M9", 183.64, 419.0], ["M9", 183.64, 422.0], ["M9", 183.64, 425.0], ["M9", 183.64, 428.0], ["M9", 183.64, 431.0],
+  ["M9", 233.64, 19.0], ["M9", 233.64, 22.0], ["M9", 233.64, 25.0], ["M9", 233.64, 28.0], ["M9", 233.64, 31.0],
+  ["M9", 233.64, 69.0], ["M9", 233.64, 72.0], ["M9", 233.64, 75.0], ["M9", 233.64, 78.0], ["M9", 233.64, 81.0],
+  ["M9", 233.64, 119.0], ["M9", 233.64, 122.0], ["M9", 233.64, 125.0], ["M9", 233.64, 128.0], ["M9", 233.64, 131.0],
+  ["M9", 233.64, 169.0], ["M9", 233.64, 172.0], ["M9", 233.64, 175.0], ["M9", 233.64, 178.0], ["M9", 233.64, 181.0],
+  ["M9", 233.64, 219.0], ["M9", 233.64, 222.0], ["M9", 233.64, 225.0], ["M9", 233.64, 228.0], ["M9", 233.64, 231.0],
+  ["M9", 233.64, 269.0], ["M9", 233.64, 272.0], ["M9", 233.64, 275.0], ["M9", 233.64, 278.0], ["M9", 233.64, 281.0],
+  ["M9", 233.64, 319.0], ["M9", 233.64, 322.0], ["M9", 233.64, 325.0], ["M9", 233.64, 328.0], ["M9", 233.64, 331.0],
+  ["M9", 233.64, 369.0], ["M9", 233.64, 372.0], ["M9", 233.64, 375.0], ["M9", 233.64, 378.0], ["M9", 233.64, 381.0],
+  ["M9", 233.64, 419.0], ["M9", 233.64, 422.0], ["M9", 233.64, 425.0], ["M9", 233.64, 428.0], ["M9", 233.64, 431.0],
+  ["M9", 283.64, 19.0], ["M9", 283.64, 22.0], ["M9", 283.64, 25.0], ["M9", 283.64, 28.0], ["M9", 283.64, 31.0],
+  ["M9", 283.64, 69.0], ["M9", 283.64, 72.0], ["M9", 283.64, 75.0], ["M9", 283.64, 78.0], ["M9", 283.64, 81.0],
+  ["M9", 283.64, 119.0], ["M9", 283.64, 122.0], ["M9", 283.64, 125.0], ["M9", 283.64, 128.0], ["M9", 283.64, 131.0],
+  ["M9", 283.64, 169.0], ["M9", 283.64, 172.0], ["M9", 283.64, 175.0], ["M9", 283.64, 178.0], ["M9", 283.64, 181.0],
+  ["M9", 283.64, 219.0], ["M9", 283.64, 222.0], ["M9", 283.64, 225.0], ["M9", 283.64, 228.0], ["M9", 283.64, 231.0],
+  ["M9", 283.64, 269.0], ["M9", 283.64, 272.0], ["M9", 283.64, 275.0], ["M9", 283.64, 278.0], ["M9", 283.64, 281.0],
+  ["M9", 283.64, 319.0], ["M9", 283.64, 322.0], ["M9", 283.64, 325.0], ["M9", 283.64, 328.0], ["M9", 283.64, 331.0],
+  ["M9", 283.64, 369.0], ["M9", 283.64, 372.0], ["M9", 283.64, 375.0], ["M9", 283.64, 378.0], ["M9", 283.64, 381.0],
+  ["M9", 283.64, 419.0], ["M9", 283.64, 422.0], ["M9", 283.64, 425.0], ["M9", 283.64, 428.0], ["M9", 283.64, 431.0],
 ]
 sources.VSS = [
-  ["M9", 55.54, 44.0], ["M9", 55.54, 47.0], ["M9", 55.54, 50.0], ["M9", 55.54, 53.0], ["M9", 55.54, 56.0],
-  ["M9", 55.54, 94.0], ["M9", 55.54, 97.0], ["M9", 55.54, 100.0], ["M9", 55.54, 103.0], ["M9", 55.54, 106.0],
-  ["M9", 55.54, 144.0], ["M9", 55.54, 147.0], ["M9", 55.54, 150.0], ["M9", 55.54, 153.0], ["M9", 55.54, 156.0],
-  ["M9", 55.54, 194.0], ["M9", 55.54, 197.0], ["M9", 55.54, 200.0], ["M9", 55.54, 203.0], ["M9", 55.54, 206.0],
-  ["M9", 55.54, 244.0], ["M9", 55.54, 247.0], ["M9", 55.54, 250.0], ["M9", 55.54, 253.0], ["M9", 55.54, 256.0],
-  ["M9", 55.54, 294.0], ["M9", 55.54, 297.0], ["M9", 55.54, 300.0], ["M9", 55.54, 303.0], ["M9", 55.54, 306.0],
-  ["M9", 55.54, 344.0], ["M9", 55.54, 347.0], ["M9", 55.54, 350.0], ["M9", 55.54, 353.0], ["M9", 55.54, 356.0],
-  ["M9", 55.54, 394.0], ["M9", 55.54, 397.0], ["M9", 55.54, 400.0], ["M9", 55.54, 403.0], ["M9", 55.54, 406.0],
-  ["M9", 105.54, 44.0], ["M9", 105.54, 47.0], ["M9", 105.54, 50.0], ["M9", 105.54, 53.0], ["M9", 105.54, 56.0],
-  ["M9", 105.54, 94.0], ["M9", 105.54, 97.0], ["M9", 105.54, 100.0], ["M9", 105.54, 103.0], ["M9", 105.54, 106.0],
-  ["M9", 105.54, 144.0], ["M9", 105.54, 147.0], ["M9", 105.54, 150.0], ["M9", 105.54, 153.0], ["M9", 105.54, 156.0],
-  ["M9", 105.54, 194.0], ["M9", 105.54, 197.0], ["M9", 105.54, 200.0], ["M9", 105.54, 203.0], ["M9", 105.54, 206.0],
-  ["M9", 105.54, 244.0], ["M9", 105.54, 247.0], ["M9", 105.54, 250.0], ["M9", 105.54, 253.0], ["M9", 105.54, 256.0],
-  ["M9", 105.54, 294.0], ["M9", 105.54, 297.0], ["M9", 105.54, 300.0], ["M9", 105.54, 303.0], ["M9", 105.54, 306.0],
-  ["M9", 105.54, 344.0], ["M9", 105.54, 347.0], ["M9", 105.54, 350.0], ["M9", 105.54, 353.0], ["M9", 105.54, 356.0],
-  ["M9", 105.54, 394.0], ["M9", 105.54, 397.0], ["M9", 105.54, 400.0], ["M9", 105.54, 403.0], ["M9", 105.54, 406.0],
-  ["M9", 155.54, 44.0], ["M9", 155.54, 47.0], ["M9", 155.54, 50.0], ["M9", 155.54, 53.0], ["M9", 155.54, 56.0],
-  ["M9", 155.54, 94.0], ["M9", 155.54, 97.0], ["M9", 155.54, 100.0], ["M9", 155.54, 103.0], ["M9", 155.54, 106.0],
-  ["M9", 155.54, 144.0], ["M9", 155.54, 147.0], ["M9", 155.54, 150.0], ["M9", 155.54, 153.0], ["M9", 155.54, 156.0],
-  ["M9", 155.54, 194.0], ["M9", 155.54, 197.0], ["M9", 155.54, 200.0], ["M9", 155.54, 203.0], ["M9", 155.54, 206.0],
-  ["M9", 155.54, 244.0], ["M9", 155.54, 247.0], ["M9", 155.54, 250.0], ["M9", 155.54, 253.0], ["M9", 155.54, 256.0],
-  ["M9", 155.54, 294.0], ["M9", 155.54, 297.0], ["M9", 155.54, 300.0], ["M9", 155.54, 303.0], ["M9", 155.54, 306.0],
-  ["M9", 155.54, 344.0], ["M9", 155.54, 347.0], ["M9", 155.54, 350.0], ["M9", 155.54, 353.0], ["M9", 155.54, 356.0],
-  ["M9", 155.54, 394.0], ["M9", 155.54, 397.0], ["M9", 155.54, 400.0], ["M9", 155.54, 403.0], ["M9", 155.54, 406.0],
-  ["M9", 205.54, 44.0], ["M9", 205.54, 47.0], ["M9", 205.54, 50.0], ["M9", 205.54, 53.0], ["M9", 205.54, 56.0],
-  ["M9", 205.54, 94.0], ["M9", 205.54, 97.0], ["M9", 205.54, 100.0], ["M9", 205.54, 103.0], ["M9", 205.54, 106.0],
-  ["M9", 205.54, 144.0], ["M9", 205.54, 147.0], ["M9", 205.54, 150.0], ["M9", 205.54, 153.0], ["M9", 205.54, 156.0],
-  ["M9", 205.54, 194.0], ["M9", 205.54, 197.0], ["M9", 205.54, 200.0], ["M9", 205.54, 203.0], ["M9", 205.54, 206.0],
-  ["M9", 205.54, 244.0], ["M9", 205.54, 247.0], ["M9", 205.54, 250.0], ["M9", 205.54, 253.0], ["M9", 205.54, 256.0],
-  ["M9", 205.54, 294.0], ["M9", 205.54, 297.0], ["M9", 205.54, 300.0], ["M9", 205.54, 303.0], ["M9", 205.54, 306.0],
-  ["M9", 205.54, 344.0], ["M9", 205.54, 347.0], ["M9", 205.54, 350.0], ["M9", 205.54, 353.0], ["M9", 205.54, 356.0],
-  ["M9", 205.54, 394.0], ["M9", 205.54, 397.0], ["M9", 205.54, 400.0], ["M9", 205.54, 403.0], ["M9", 205.54, 406.0],
-  ["M9", 255.54, 44.0], ["M9", 255.54, 47.0], ["M9", 255.54, 50.0], ["M9", 255.54, 53.0], ["M9", 255.54, 56.0],
-  ["M9", 255.54, 94.0], ["M9", 255.54, 97.0], ["M9", 255.54, 100.0], ["M9", 255.54, 103.0], ["M9", 255.54, 106.0],
-  ["M9", 255.54, 144.0], ["M9", 255.54, 147.0], ["M9", 255.54, 150.0], ["M9", 255.54, 153.0], ["M9", 255.54, 156.0],
-  ["M9", 255.54, 194.0], ["M9", 255.54, 197.0], ["M9", 255.54, 200.0], ["M9", 255.54, 203.0], ["M9", 255.54, 206.0],
-  ["M9", 255.54, 244.0], ["M9", 255.54, 247.0], ["M9", 255.54, 250.0], ["M9", 255.54, 253.0], ["M9", 255.54, 256.0],
-  ["M9", 255.54, 294.0], ["M9", 255.54, 297.0], ["M9", 255.54, 300.0], ["M9", 255.54, 303.0], ["M9", 255.54, 306.0],
-  ["M9", 255.54, 344.0], ["M9", 255.54, 347.0], ["M9", 255.54, 350.0], ["M9", 255.54, 353.0], ["M9", 255.54, 356.0],
-  ["M9", 255.54, 394.0], ["M9", 255.54, 397.0], ["M9", 255.54, 400.0], ["M9", 255.54, 403.0], ["M9", 255.54, 406.0],
-  ["M9", 305.54, 44.0], ["M9", 305.54, 47.0], ["M9", 305.54, 50.0], ["M9", 305.54, 53.0], ["M9", 305.54, 56.0],
-  ["M9", 305.54, 94.0], ["M9", 305.54, 97.0], ["M9", 305.54, 100.0], ["M9", 305.54, 103.0], ["M9", 305.54, 106.0],
-  ["M9", 305.54, 144.0], ["M9", 305.54, 147.0], ["M9", 305.54, 150.0], ["M9", 305.54, 153.0], ["M9", 305.54, 156.0],
-  ["M9", 305.54, 194.0], ["M9", 305.54, 197.0], ["M9", 305.54, 200.0], ["M9", 305.54, 203.0], ["M9", 305.54, 206.0],
-  ["M9", 305.54, 244.0], ["M9", 305.54, 247.0], ["M9", 305.54, 250.0], ["M9", 305.54, 253.0], ["M9", 305.54, 256.0],
-  ["M9", 305.54, 294.0], ["M9", 305.54, 297.0], ["M9", 305.54, 300.0], ["M9", 305.54, 303.0], ["M9", 305.54, 306.0],
-  ["M9", 305.54, 344.0], ["M9", 305.54, 347.0], ["M9", 305.54, 350.0], ["M9", 305.54, 353.0], ["M9", 305.54, 356.0],
-  ["M9", 305.54, 394.0], ["M9", 305.54, 397.0], ["M9", 305.54, 400.0], ["M9", 305.54, 403.0], ["M9", 305.54, 406.0],
+  ["M9", 55.44, 44.0], ["M9", 55.44, 47.0], ["M9", 55.44, 50.0], ["M9", 55.44, 53.0], ["M9", 55.44, 56.0],
+  ["M9", 55.44, 94.0], ["M9", 55.44, 97.0], ["M9", 55.44, 100.0], ["M9", 55.44, 103.0], ["M9", 55.44, 106.0],
+  ["M9", 55.44, 144.0], ["M9", 55.44, 147.0], ["M9", 55.44, 150.0], ["M9", 55.44, 153.0], ["M9", 55.44, 156.0],
+  ["M9", 55.44, 194.0], ["M9", 55.44, 197.0], ["M9", 55.44, 200.0], ["M9", 55.44, 203.0], ["M9", 55.44, 206.0],
+  ["M9", 55.44, 244.0], ["M9", 55.44, 247.0], ["M9", 55.44, 250.0], ["M9", 55.44, 253.0], ["M9", 55.44, 256.0],
+  ["M9", 55.44, 294.0], ["M9", 55.44, 297.0], ["M9", 55.44, 300.0], ["M9", 55.44, 303.0], ["M9", 55.44, 306.0],
+  ["M9", 55.44, 344.0], ["M9", 55.44, 347.0], ["M9", 55.44, 350.0], ["M9", 55.44, 353.0], ["M9", 55.44, 356.0],
+  ["M9", 55.44, 394.0], ["M9", 55.44, 397.0], ["M9", 55.44, 400.0], ["M9", 55.44, 403.0], ["M9", 55.44, 406.0],
+  ["M9", 105.44, 44.0], ["M9", 105.44, 47.0], ["M9", 105.44, 50.0], ["M9", 105.44, 53.0], ["M9", 105.44, 56.0],
+  ["M9", 105.44, 94.0], ["M9", 105.44, 97.0], ["M9", 105.44, 100.0], ["M9", 105.44, 103.0], ["M9", 105.44, 106.0],
+  ["M9", 105.44, 144.0], ["M9", 105.44, 147.0], ["M9", 105.44, 150.0], ["M9", 105.44, 153.0], ["M9", 105.44, 156.0],
+  ["M9", 105.44, 194.0], ["M9", 105.44, 197.0], ["M9", 105.44, 200.0], ["M9", 105.44, 203.0], ["M9", 105.44, 206.0],
+  ["M9", 105.44, 244.0], ["M9", 105.44, 247.0], ["M9", 105.44, 250.0], ["M9", 105.44, 253.0], ["M9", 105.44, 256.0],
+  ["M9", 105.44, 294.0], ["M9", 105.44, 297.0], ["M9", 105.44, 300.0], ["M9", 105.44, 303.0], ["M9", 105.44, 306.0],
+  ["M9", 105.44, 344.0], ["M9", 105.44, 347.0], ["M9", 105.44, 350.0], ["M9", 105.44, 353.0], ["M9", 105.44, 356.0],
+  ["M9", 105.44, 394.0], ["M9", 105.44, 397.0], ["M9", 105.44, 400.0], ["M9", 105.44, 403.0], ["M9", 105.44, 406.0],
+  ["M9", 155.44, 44.0], ["M9", 155.44, 47.0], ["M9", 155.44, 50.0], ["M9", 155.44, 53.0], ["M9", 155.44, 56.0],
+  ["M9", 155.44, 94.0], ["M9", 155.44, 97.0], ["M9", 155.44, 100.0], ["M9", 155.44, 103.0], ["M9", 155.44, 106.0],
+  ["M9", 155.44, 144.0], ["M9", 155.44, 147.0], ["M9", 155.44, 150.0], ["M9", 155.44, 153.0], ["M9", 155.44, 156.0],
+  ["M9", 155.44, 194.0], ["M9", 155.44, 197.0], ["M9", 155.44, 200.0], ["M9", 155.44, 203.0], ["M9", 155.44, 206.0],
+  ["M9", 155.44, 244.0], ["M9", 155.44, 247.0], ["M9", 155.44, 250.0], ["M9", 155.44, 253.0], ["M9", 155.44, 256.0],
+  ["M9", 155.44, 294.0], ["M9", 155.44, 297.0], ["M9", 155.44, 300.0], ["M9", 155.44, 303.0], ["M9", 155.44, 306.0],
+  ["M9", 155.44, 344.0], ["M9", 155.44, 347.0], ["M9", 155.44, 350.0], ["M9", 155.44, 353.0], ["M9", 155.44, 356.0],
+  ["M9", 155.44, 394.0], ["M9", 155.44, 397.0], ["M9", 155.44, 400.0], ["M9", 155.44, 403.0], ["M9", 155.44, 406.0],
+  ["M9", 205.44, 44.0], ["M9", 205.44, 47.0], ["M9", 205.44, 50.0], ["M9", 205.44, 53.0], ["M9", 205.44, 56.0],
+  ["M9", 205.44, 94.0], ["M9", 205.44, 97.0], ["M9", 205.44, 100.0], ["M9", 205.44, 103.0], ["M9", 205.44, 106.0],
+  ["M9", 205.44, 144.0], ["M9", 205.44, 147.0], ["M9", 205.44, 150.0], ["M9", 205.44, 153.0], ["M9", 205.44, 156.0],
+  ["M9", 205.44, 194.0], ["M9", 205.44, 197.0], ["M9", 205.44, 200.0], ["M9", 205.44, 203.0], ["M9", 205.44, 206.0],
+  ["M9", 205.44, 244.0], ["M9", 205.44, 247.0], ["M9", 205.44, 250.0], ["M9", 205.44, 253.0], ["M9", 205.44, 256.0],
+  ["M9", 205.44, 294.0], ["M9", 205.44, 297.0], ["M9", 205.44, 300.0], ["M9", 205.44, 303.0], ["M9", 205.44, 306.0],
+  ["M9", 205.44, 344.0], ["M9", 205.44, 347.0], ["M9", 205.44, 350.0], ["M9", 205.44, 353.0], ["M9", 205.44, 356.0],
+  ["M9", 205.44, 394.0], ["M9", 205.44, 397.0], ["M9", 205.44, 400.0], ["M9", 205.44, 403.0], ["M9", 205.44, 406.0],
+  ["M9", 255.44, 44.0], ["M9", 255.44, 47.0], ["M9", 255.44, 50.0], ["M9", 255.44, 53.0], ["M9", 255.44, 56.0],
+  ["M9", 255.44, 94.0], ["M9", 255.44, 97.0], ["M9", 255.44, 100.0], ["M9", 255.44, 103.0], ["M9", 255.44, 106.0],
+  ["M9", 255.44, 144.0], ["M9", 255.44, 147.0], ["M9", 255.44, 150.0], ["M9", 255.44, 153.0], ["M9", 255.44, 156.0],
+  ["M9", 255.44, 194.0], ["M9", 255.44, 197.0], ["M9", 255.44, 200.0], ["M9", 255.44, 203.0], ["M9", 255.44, 206.0],
+  ["M9", 255.44, 244.0], ["M9", 255.44, 247.0], ["M9", 255.44, 250.0], ["M9", 255.44, 253.0], ["M9", 255.44, 256.0],
+  ["M9", 255.44, 294.0], ["M9", 255.44, 297.0], ["M9", 255.44, 300.0], ["M9", 255.44, 303.0], ["M9", 255.44, 306.0],
+  ["M9", 255.44, 344.0], ["M9", 255.44, 347.0], ["M9", 255.44, 350.0], ["M9", 255.44, 353.0], ["M9", 255.44, 356.0],
+  ["M9", 255.44, 394.0], ["M9", 255.44, 397.0], ["M9", 255.44, 400.0], ["M9", 255.44, 403.0], ["M9", 255.44, 406.0],
+  ["M9", 305.44, 44.0], ["M9", 305.44, 47.0], ["M9", 305.44, 50.0], ["M9", 305.44, 53.0], ["M9", 305.44, 56.0],
+  ["M9", 305.44, 94.0], ["M9", 305.44, 97.0], ["M9", 305.44, 100.0], ["M9", 305.44, 103.0], ["M9", 305.44, 106.0],
+  ["M9", 305.44, 144.0], ["M9", 305.44, 147.0], ["M9", 305.44, 150.0], ["M9", 305.44, 153.0], ["M9", 305.44, 156.0],
+  ["M9", 305.44, 194.0], ["M9", 305.44, 197.0], ["M9", 305.44, 200.0], ["M9", 305.44, 203.0], ["M9", 305.44, 206.0],
+  ["M9", 305.44, 244.0], ["M9", 305.44, 247.0], ["M9", 305.44, 250.0], ["M9", 305.44, 253.0], ["M9", 305.44, 256.0],
+  ["M9", 305.44, 294.0], ["M9", 305.44, 297.0], ["M9", 305.44, 300.0], ["M9", 305.44, 303.0], ["M9", 305.44, 306.0],
+  ["M9", 305.44, 344.0], ["M9", 305.44, 347.0], ["M9", 305.44, 350.0], ["M9", 305.44, 353.0], ["M9", 305.44, 356.0],
+  ["M9", 305.44, 394.0], ["M9", 305.44, 397.0], ["M9", 305.44, 400.0], ["M9", 305.44, 403.0], ["M9", 305.44, 406.0],
 ]

@@ -2,13 +2,14 @@
 # Prints the top's [power] sources: the SoC's flip-chip bumps, VDD and VSS each
 # on a 50 um grid, checkerboarded 25 um apart. Each 16 um bump lands on the M9
 # strap of its net below it, taken as five points over 12 um of the strap.
-# The strap centres follow flow/mcfe_top/power_grid.tcl (M9 pitch 25 um).
+# The strap centres follow flow/mcfe_top/power_grid.tcl (M9 pairs every
+# 12.5 um), as its grid stage drew them.
 DIE_WIDTH = 323.136
 DIE_HEIGHT = 444.96
 PITCH = 50.0
-VDD_STRAP = 8.74
-VSS_STRAP = 5.54
-STRAP_PITCH = 25.0
+VDD_STRAP = 8.64
+VSS_STRAP = 5.44
+STRAP_PITCH = 12.5
 
 
 def points(first_strap, first_x, first_y):

@@ -59,6 +59,16 @@ proc clock_plan_after_tree {} {
   set root_term [$block findBTerm clk]
   set root [$root_term getNet]
 
+  # LONG CLOCK WIRES
+  # The tree builder left a few small gated branches on one buffer whose
+  # wire ran 100 um along the spine, and their far registers saw 75.5 ps of
+  # clock slew at TT (run 12; sign-off allows 60). Clock nets over 80 um are
+  # buffered before the trunk is built, since the trunk's 108 um steps
+  # between rows are meant as they are, and the delay settings below count
+  # with the new buffers.
+  repair_clock_nets -max_wire_length 80
+  estimate_parasitics -placement
+
   # TRUNK
   set west_edge 0
   set east_edge inf
@@ -140,6 +150,9 @@ proc clock_plan_after_tree {} {
     estimate_parasitics -placement
   }
   puts [format "CTS %d delay buffers at the root of the register tree, worst AXI input hold slack %.0f ps at FF" $count $worst]
+  if {$worst < 0} {
+    error "the register tree's delay left AXI input hold at [format %.0f $worst] ps"
+  }
 
   # DELAY BUFFERS AHEAD OF THE ROOT GATES
   set pads [dict create]

@@ -13,14 +13,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M8 and M9 carry the supply over the whole die to the bump grid.
 # The cut pitches keep pdngen's M6-M7 and M8-M9 via arrays within the
 # deck's spacing.
+#
+# M8 and M9 count 0.4 ohm a square at sign-off, and with 1.6 um pairs every
+# 25 um the drop to the partitions reached 2.22% of VDD (run 12, limit 2%).
+# The pairs now stand every 12.5 um at 1.8 um (the layers allow 2.0, and at
+# 1.805 a via needs two cuts), with the strap centres where they were, so
+# that every bump still lands on a strap of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 3.78
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.4 -pitch 12.5 -offset 4.9
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.4 -pitch 12.5 -offset 4.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

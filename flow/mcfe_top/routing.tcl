@@ -14,3 +14,11 @@ set allow_route_violations 1
 # routing had no overflow, and 57 endpoints missed hold on its parasitics
 # (worst -48.9 ps), so repair runs on the global routes as at the partition.
 set repair_on_global_routes 1
+
+# Run 12 read WHS +3.8 ps on the global routes and -21.0 ps once detailed
+# routing had extracted wires, worst where gated and free branches of the
+# tree meet in u_arbiter, so hold is repaired here to a 40 ps margin. The
+# one slew miss left after its ECO (323 ps on a scan net from a flop with no
+# stronger twin) is met by repairing slew to a 20% margin here.
+set global_route_hold_margin 40
+set global_route_slew_margin 20
