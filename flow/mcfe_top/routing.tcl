@@ -16,9 +16,13 @@ set allow_route_violations 1
 set repair_on_global_routes 1
 
 # Run 12 read WHS +3.8 ps on the global routes and -21.0 ps once detailed
-# routing had extracted wires, worst where gated and free branches of the
-# tree meet in u_arbiter, so hold is repaired here to a 40 ps margin. The
-# one slew miss left after its ECO (323 ps on a scan net from a flop with no
-# stronger twin) is met by repairing slew to a 20% margin here.
-set global_route_hold_margin 40
+# routing had extracted wires, on 7 endpoints where gated and free branches
+# of the tree meet in u_arbiter. A wider margin here does not serve: at
+# 40 ps, 7,428 endpoints came under repair, and at 20 ps 4,085, and neither
+# had finished after 20 minutes, since each buffer retimes the design on
+# global-route parasitics. Hold stays at the 15 ps margin, and the few
+# endpoints that detailed routing breaks are left to the ECO stage. The one
+# slew miss left after run 12's ECO (323 ps on a scan net from a flop with
+# no stronger twin) is met by repairing slew to a 20% margin here.
+set global_route_hold_margin 15
 set global_route_slew_margin 20
