@@ -47,8 +47,9 @@ route-port: cts-port
 # ECO
 # Drivers of nets over 300 ps of slew, and cells on failing setup paths, are
 # swapped to LVT in place on the routed database, which keeps every wire.
+# Hold misses left after that get buffers, placed and routed on their own.
 eco-port: route-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
 final-port: eco-port
 	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,,$(PORT_DIR)/eco/5_5_eco.odb)
@@ -68,7 +69,7 @@ route-top: cts-top
 	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)
 
 eco-top: route-top
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/5_4_rails.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/5_4_rails.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
 
 final-top: eco-top
 	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/eco/5_5_eco.odb)

@@ -121,5 +121,8 @@ foreach pin_name [slew_violators $slew_limit] {
 puts "ECO [llength $still] pins on swapped nets still over $slew_limit ps: $still"
 puts "ECO [llength $remaining] other pins over $slew_limit ps: $remaining"
 
+# HOLD
+source $::env(PROJECT_ROOT)/flow/eco_hold.tcl
+
 global_connect
 write_db $::env(OUTPUT_DB)

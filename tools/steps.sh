@@ -3,22 +3,10 @@ failed=0
 failures=""
 mkdir -p "$step_logs"
 
+# A step runs alone: started, then waited for.
 step() {
-  local name="$1"
-  shift
-  local log="$step_logs/$name.log"
-  local start=$SECONDS
-  echo "$step_prefix: $name"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "$step_prefix: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "$step_prefix: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 30 "$log"
-  fi
-  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) |: (PASS|FAIL)' "$log" | sed 's/^/    /'
+  step_start "$@"
+  step_join "$1"
 }
 
 finish_steps() {
@@ -29,7 +17,7 @@ finish_steps() {
 
 # STEPS SIDE BY SIDE
 # step_start runs a step in the background; step_join waits for the named
-# steps and counts them as step does.
+# steps and counts them.
 declare -A step_pids
 declare -A step_starts
 

@@ -1,0 +1,228 @@
+set block [ord::get_db_block]
+
+proc slack_ps {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+proc hold_violators {} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  return [llength [lsort -unique $endpoints]]
+}
+
+# Pins of each signal net, by name
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# BEFORE
+set hold_before [slack_ps min]
+set setup_before [slack_ps max]
+if {$hold_before >= 0} {
+  puts [format "ECO hold met, WHS %.1f ps, WNS %.1f ps at SS and FF: no hold buffers added" \
+    $hold_before $setup_before]
+  return
+}
+set hold_violators_before [hold_violators]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { dict set wired_before [$net getName] 1 }
+}
+
+# INCREMENTAL GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+
+# HOLD REPAIR
+# As in repair.tcl, scan_en is freed so that the shift paths into SI are
+# repaired too, and its own paths are left out of hold. The margin covers the
+# new wires, which the timer sees only once the block is extracted again.
+set_dont_use *_ASAP7_75t_SL
+set hold_margin 10
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# NEW CELLS
+set buffers {}
+set buffer_masters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    lappend buffers $inst
+    dict incr buffer_masters $master
+  } elseif {[dict get $masters_before $name] ne $master} {
+    error "hold repair resized $name, which the ECO cannot place"
+  }
+}
+if {[dict size $masters_before] + [llength $buffers] != [llength [$block getInsts]]} {
+  error "hold repair removed instances"
+}
+
+# PLACEMENT
+# New buffers only
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $buffers || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental
+
+# CHANGED NETS
+# repair_timing already drops the wire of each net it changes on a routed
+# block; any left are destroyed here.
+set pins_after [net_pins $block]
+dict for {name pins} $pins_before {
+  if {![dict exists $pins_after $name]} { error "hold repair removed net $name" }
+}
+set changed {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed [$block findNet $name]
+  }
+}
+set destroyed 0
+foreach net $changed {
+  destroy_wire $net
+  if {[dict exists $wired_before [$net getName]]} { incr destroyed }
+}
+
+# DETAILED ROUTE
+# The router keeps the wires it reads, bar the few it moves to clear a
+# violation beside a new route, and routes the nets left without one. Its
+# first two rounds still visit the whole block, some 17 minutes each on 4
+# threads, with a peak of 17 GB. Clock nets lose their spacing rule while it
+# runs: read back, their tapered pin wires look too close to the rails, which
+# gave some 330 false violations that two rounds did not clear. The router
+# rewrites those nets without their taper marks either way; the rule only
+# doubles spacing, so their shapes stay the same.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend rule_nets [list $net $rule]
+  $net setNonDefaultRule NULL
+}
+
+# An ECO route can stop on a pin without an access point (DRT-1231) of a net
+# the ECO did not touch, whose access the new cells changed. That net's wire
+# is destroyed and the route run again. The stage's thread count is pinned,
+# so that a rerun routes the same wires.
+set drc_report $::env(STAGE_DIR)/5_5_eco_hold_drc.rpt
+file delete -force $drc_report
+set detail_route_rounds 5
+set reroutes 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $drc_report \
+      -drc_report_iter_step 5 \
+      -droute_end_iter $detail_route_rounds \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || [incr reroutes] > 2} {
+    error "detailed route failed: $message"
+  }
+  # Nets named in the failure
+  set pin_nets {}
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+    foreach word [split $line] {
+      set word [string trim $word ".,:()"]
+      set slash [string last / $word]
+      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+      set net NULL
+      if {$slash > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} { set net [$iterm getNet] }
+      } elseif {[regexp {[/_0-9]} $word]} {
+        # Plain words are skipped: the block has a net named "net".
+        set net [$block findNet $word]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $pin_nets} { lappend pin_nets $net }
+    }
+  }
+  if {![llength $pin_nets]} {
+    error "DRT-1231 names no net of this block"
+  }
+  foreach net $pin_nets {
+    incr destroyed [destroy_wire $net]
+  }
+  puts "ECO DRT-1231 on [llength $pin_nets] untouched nets, wires destroyed, routing again"
+}
+# Spacing rules back
+foreach pair $rule_nets {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+
+# ROUTE CHECK
+set violations 0
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# REPORT
+set hold_after [slack_ps min]
+set setup_after [slack_ps max]
+puts "ECO [llength $buffers] hold buffers added ([join [dict keys $buffer_masters] {, }]),\
+  [llength $changed] nets made or changed, $destroyed routed wires destroyed, $reroutes reroutes"
+puts [format "ECO WHS %.1f ps before on %d endpoints, %.1f ps after on %d, SS and FF" \
+  $hold_before $hold_violators_before $hold_after [hold_violators]]
+puts [format "ECO WNS %.1f ps before, %.1f ps after, SS and FF" $setup_before $setup_after]
+puts "ECO the timing after reads the SPEF for every untouched net; the [llength $changed]\
+  nets made or changed have pin loads only, no wire, until the block is extracted"
+puts "ECO detailed route: $violations violations, $unrouted unrouted nets, see $drc_report"
+if {$violations || $unrouted} {
+  error "hold ECO left $violations routing violations and $unrouted unrouted nets"
+}
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  error [format "hold buffers broke setup: WNS %.1f ps" $setup_after]
+}
