@@ -36,17 +36,23 @@ run stage reached                level        WNS func   TNS func   hold     ove
 12  GDS, ECO, sign-off of grid,  mcfe_top     -19.8 ps   -49.1 ps   -20.9 ps 0          n/a   0.1438 mm2    08_top_full_pass.rst
     LVS, IR, electrical,                                            (FF)                          die
     slack, clocks
+13  ``make signoff``: both       mcfe_top     +27.6 ps   0          -9.0 ps  0          0     0.1438 mm2    09_top_closure.rst
+    levels signed off, our                                          (FF)                      die, 75.6%
+    checks (FAIL: hold,
+    clock slew, routing)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Runs 8, 10, 11 and 12 are timed by sign-off on its own extraction with propagated
+Runs 8, 10, 11, 12 and 13 are timed by sign-off on its own extraction with propagated
 clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote for runs 10 and 11. Pictures of
+figures that ``signoff run --record`` wrote for runs 10, 11 and 13. Pictures of
 the placed and routed levels are in ``pictures/``: ``mcfe_port_final.png``
 (the layout of runs 8 and 10, which differ only in nine cells' threshold),
-``mcfe_top_final.png`` (run 11) and ``mcfe_top_final_run12.png`` (run 12).
+``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png`` (run 12)
+and ``mcfe_top_final_run13.png`` (run 13).
 
-Runs 10, 11 and 12 were built by the flow of commits 920a16e, f373746 and
-fc7c569 respectively.
+Runs 10, 11, 12 and 13 were built by the flow of commits 920a16e, f373746,
+fc7c569 and c127883 respectively; run 13's partition is run 10's layout,
+which its stages found up to date.
