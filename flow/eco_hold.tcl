@@ -36,10 +36,38 @@ proc destroy_wire {net} {
   return 1
 }
 
+# ROUTING FAULTS
+# Where a level runs the router's checker over its routed block (the top's
+# 5_4_check stage), each signal net that a marker names loses its wire here
+# and is routed again with the hold buffers' nets.
+set check_report [file dirname $::env(STAGE_DIR)]/route/5_4_check.rpt
+set marker_nets {}
+set marker_boxes {}
+if {[file exists $check_report]} {
+  set in [open $check_report]
+  set text [read $in]
+  close $in
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "the route check names net $name, which this block lacks" }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net ni $marker_nets} { lappend marker_nets $net }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend marker_boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  puts "ECO route check: [llength $marker_boxes] markers name [llength $marker_nets] signal nets"
+}
+
 # BEFORE
 set hold_before [slack_ps min]
 set setup_before [slack_ps max]
-if {$hold_before >= 0} {
+if {$hold_before >= 0 && ![llength $marker_nets]} {
   puts [format "ECO hold met, WHS %.1f ps, WNS %.1f ps at SS and FF: no hold buffers added" \
     $hold_before $setup_before]
   return
@@ -66,10 +94,12 @@ global_route -start_incremental
 # new wires, which the timer sees only once the block is extracted again.
 set_dont_use *_ASAP7_75t_SL
 set hold_margin 10
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {$hold_before < 0} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # NEW CELLS
 set buffers {}
@@ -122,6 +152,12 @@ foreach net $changed {
   destroy_wire $net
   if {[dict exists $wired_before [$net getName]]} { incr destroyed }
 }
+set rerouted 0
+foreach net $marker_nets {
+  if {$net in $changed} continue
+  incr rerouted [destroy_wire $net]
+}
+incr destroyed $rerouted
 
 # DETAILED ROUTE
 # The router keeps the wires it reads, bar the few it moves to clear a
@@ -209,6 +245,16 @@ foreach net [$block getNets] {
   }
 }
 
+# MARKERS AGAIN
+# The checker runs once more over the whole block, and its count is
+# reported beside the route check's.
+set remaining 0
+if {[llength $marker_boxes]} {
+  drt::check_drc -output_file $::env(STAGE_DIR)/5_5_eco_check.rpt -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  set remaining [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
 # REPORT
 set hold_after [slack_ps min]
 set setup_after [slack_ps max]
@@ -219,6 +265,8 @@ puts [format "ECO WHS %.1f ps before on %d endpoints, %.1f ps after on %d, SS an
 puts [format "ECO WNS %.1f ps before, %.1f ps after, SS and FF" $setup_before $setup_after]
 puts "ECO the timing after reads the SPEF for every untouched net; the [llength $changed]\
   nets made or changed have pin loads only, no wire, until the block is extracted"
+puts "ECO [llength $marker_nets] nets named by the route check, $rerouted of them routed again for that alone;\
+  the checker found [llength $marker_boxes] markers before and $remaining after, see 5_5_eco_check.rpt"
 puts "ECO detailed route: $violations violations, $unrouted unrouted nets, see $drc_report"
 if {$violations || $unrouted} {
   error "hold ECO left $violations routing violations and $unrouted unrouted nets"

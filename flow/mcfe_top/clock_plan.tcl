@@ -62,10 +62,13 @@ proc clock_plan_after_tree {} {
   # LONG CLOCK WIRES
   # The tree builder left a few small gated branches on one buffer whose
   # wire ran 100 um along the spine, and their far registers saw 75.5 ps of
-  # clock slew at TT (run 12; sign-off allows 60). Clock nets over 80 um are
-  # buffered before the trunk is built, since the trunk's 108 um steps
-  # between rows are meant as they are, and the delay settings below count
-  # with the new buffers.
+  # clock slew at TT (run 12; sign-off allows 60). Sinks far from their leaf
+  # buffer move to a nearer leaf first (FAR SINKS below); clock nets still
+  # over 80 um are then buffered. Both come before the trunk is built, since
+  # the trunk's 108 um steps between rows are meant as they are, and the
+  # delay settings below count with the new buffers.
+  move_far_sinks 45.0
+  estimate_parasitics -placement
   repair_clock_nets -max_wire_length 80
   estimate_parasitics -placement
 
@@ -186,6 +189,121 @@ proc clock_plan_after_tree {} {
       [$partition getName] $added [root_hold_slack $partition] \
       [fast_arrival [iterm_pin [$partition findITerm clk]]]]
   }
+}
+
+# FAR SINKS
+# The tree builder stops splitting a branch once it holds 15 sinks or fewer,
+# however far apart they lie. At the top, where registers are spread thinly
+# along the 40 um spine, one leaf buffer drove 7 registers from 36 to 154 um
+# up the spine, and 7 of them saw 65.7 ps of clock slew at TT (run 13;
+# sign-off allows 60). A sink pin more than 45 um from its leaf
+# buffer moves to the nearest leaf of the same tree and depth whose buffer
+# is within that reach; such leaves are balanced to the same arrival.
+# Leaves are the nets below the tree's root, through its buffers, that drive
+# sinks; a sink is any pin that is not a tree buffer's input.
+# The tree builder names its buffers clkbuf_*, and clkbuf_regs_* is the
+# buffer that parts a clock's register tree from its macro and clock gate
+# tree, whose leaves arrive at another time: a tree ends there.
+proc clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[clock_buffer $inst] && [string match clkbuf_* $name] && ![string match clkbuf_regs_* $name]}]
+}
+proc tree_root {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![tree_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+# Leaves of a tree, each with its depth in buffers below the root.
+proc tree_leaves {root} {
+  set leaves [dict create]
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    set sinks 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[tree_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets [list $output [expr {$depth + 1}]] }
+      } elseif {![string match clkbuf_regs_* [$inst getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks && $net ne $root} { dict set leaves $net $depth }
+  }
+  return $leaves
+}
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+proc move_far_sinks {far_sink} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$far_sink * $dbu}]
+  set moved 0
+  set stayed 0
+  set leaves_of [dict create]
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set here [driver_xy $net]
+    if {![llength $here]} continue
+    lassign $here driver_x driver_y
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[clock_buffer $inst] || [[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} continue
+      lassign [$load getAvgXY] -> pin_x pin_y
+      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} continue
+      set root [tree_root $net]
+      if {![dict exists $leaves_of $root]} {
+        dict set leaves_of $root [tree_leaves $root]
+      }
+      set leaves [dict get $leaves_of $root]
+      set depth [expr {[dict exists $leaves $net] ? [dict get $leaves $net] : -1}]
+      set best NULL
+      set best_distance $reach
+      dict for {leaf leaf_depth} $leaves {
+        if {$leaf eq $net || $leaf_depth != $depth} continue
+        lassign [driver_xy $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set name [$inst getName]/[[$load getMTerm] getName]
+      set from [format "%.0f um" [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]]
+      if {$best eq "NULL"} {
+        puts "CTS $name stays on [$net getName], $from away: no leaf of [$root getName] at its depth within $far_sink um"
+        incr stayed
+        continue
+      }
+      $load disconnect
+      $load connect $best
+      puts [format "CTS %s from %s (%s away) to %s (%.0f um)" $name [$net getName] $from \
+        [$best getName] [expr {$best_distance / $dbu}]]
+      incr moved
+    }
+  }
+  puts "CTS $moved far sinks moved to a nearer leaf, $stayed left"
 }
 
 # The worst hold slack at FF of a partition's AXI inputs, in ps.
