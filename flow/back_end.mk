@@ -69,12 +69,15 @@ route-top: cts-top
 	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)
 
 # The router's checker over the routed top, whose markers' nets the ECO
-# routes again.
+# routes again, and over the ECO's result, for the record. Run inside the
+# ECO's session after its detailed route, the checker took that session to
+# 31 GB, and the machine stopped it.
 route-check-top: route-top
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/route,5_4_check,route_check.tcl,$(TOP_DIR)/route/5_4_rails.odb,,$(TOP_DIR)/route/5_4_check.rpt,func,SS)
 
 eco-top: route-check-top
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/5_4_rails.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl $(TOP_DIR)/route/5_4_check.rpt,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_check,route_check.tcl,$(TOP_DIR)/eco/5_5_eco.odb,,$(TOP_DIR)/eco/5_5_check.rpt,func,SS)
 
 final-top: eco-top
 	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/eco/5_5_eco.odb)

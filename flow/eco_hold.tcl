@@ -245,16 +245,6 @@ foreach net [$block getNets] {
   }
 }
 
-# MARKERS AGAIN
-# The checker runs once more over the whole block, and its count is
-# reported beside the route check's.
-set remaining 0
-if {[llength $marker_boxes]} {
-  drt::check_drc -output_file $::env(STAGE_DIR)/5_5_eco_check.rpt -marker_name eco_check
-  set category [$block findMarkerCategory eco_check]
-  set remaining [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-}
-
 # REPORT
 set hold_after [slack_ps min]
 set setup_after [slack_ps max]
@@ -265,8 +255,8 @@ puts [format "ECO WHS %.1f ps before on %d endpoints, %.1f ps after on %d, SS an
 puts [format "ECO WNS %.1f ps before, %.1f ps after, SS and FF" $setup_before $setup_after]
 puts "ECO the timing after reads the SPEF for every untouched net; the [llength $changed]\
   nets made or changed have pin loads only, no wire, until the block is extracted"
-puts "ECO [llength $marker_nets] nets named by the route check, $rerouted of them routed again for that alone;\
-  the checker found [llength $marker_boxes] markers before and $remaining after, see 5_5_eco_check.rpt"
+puts "ECO [llength $marker_nets] nets named by [llength $marker_boxes] markers of the route check,\
+  $rerouted of them routed again for that alone"
 puts "ECO detailed route: $violations violations, $unrouted unrouted nets, see $drc_report"
 if {$violations || $unrouted} {
   error "hold ECO left $violations routing violations and $unrouted unrouted nets"

@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 # afresh over the whole block, found an M4 corner spacing fault between two
 # signal nets that the routing had left. The checker runs here once more on
 # the routed database, with the rails cut back, and its markers go to the
-# ECO stage, which routes their nets again. Some markers at the checker's
-# own region edges are false; those nets are simply routed again too. This
-# stage judges nothing: it lists places for the ECO.
+# ECO stage, which routes their nets again; it runs on the ECO's result
+# too, for the record. Some markers at the checker's own region edges are
+# false; their nets are simply routed again as well. This stage judges
+# nothing: it lists places for the ECO.
 set report $::env(OUTPUT_REPORT)
 file delete -force $report
 drt::check_drc -output_file $report -marker_name route_check
