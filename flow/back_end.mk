@@ -24,7 +24,7 @@ define global_and_detail
 	$(call openroad_stage,$(1),$(2)/route,5_1_global_route,global_route.tcl,$(2)/cts/$(1).odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/route/5_1_global_route.odb $(2)/route/5_1_global_route.rpt,func,SS)
 	$(call openroad_stage,$(1),$(2)/route,$(1),detail_route.tcl,$(2)/route/5_1_global_route.odb,$(4),$(2)/route/$(1).odb $(2)/route/$(1).rpt,func,SS)
 	$(call openroad_stage,$(1),$(2)/route,5_4_rails,trim_rails.tcl,$(2)/route/$(1).odb,$(4),$(2)/route/5_4_rails.odb,func,SS)
-	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/$(1).odb,$(3) $(4))
+	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/5_4_rails.odb,$(3) $(4))
 endef
 
 # fill_and_stream LEVEL DIR EXTRA_INPUTS STREAM_ARGUMENTS STREAM_INPUTS ROUTED_DB
