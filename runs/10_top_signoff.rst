@@ -1,0 +1,158 @@
+Top sign-off pass
+=================
+
+Run 14: the top rebuilt from its clock tree on, at eight threads: ``make
+route-top`` with the flow of commit acc0742, then ``make final-top`` at
+commit 1608427, which found the tree and the routes up to date and ran the
+routed reports, route check, ECO and GDS. ``make signoff`` at commit a8feb3a
+(which changes only ``signoff/pending``) then found both levels' layouts up
+to date. The partition is run 10's layout.
+
+What run 13 asked for
+---------------------
+
+Run 13 (record 09) missed hold, clock slew and one routing rule at the top.
+
+Changes, each in the flow of this run:
+
+* **Far clock sinks** (``flow/mcfe_top/clock_plan.tcl``). The tree builder
+  stops splitting a branch once it holds 15 sinks or fewer, however far
+  apart they lie: in run 13 one leaf buffer drove 7 registers from y = 36
+  to 154 um up the spine. Right after the tree is built, every sink pin
+  more than 45 um from its leaf buffer now moves to the nearest leaf of the
+  same tree and depth whose buffer is within 45 um. Leaves of one tree and
+  depth are balanced to the same arrival; the register tree ends at
+  ``clkbuf_regs_*``, so no register moves onto the macro and clock gate
+  tree. 35 sinks moved and 3 were left (two clock gates and one
+  ``u_arbiter`` register with no such leaf in reach). A first try without
+  the depth rule moved a clock gate onto a net one level up the tree; it
+  stopped on an estimator error before that mattered, and the depth rule
+  came in before the run.
+* **Route check** (``flow/route_check.tcl``, stage ``5_4_check``). The
+  router's checker runs over the whole routed top, with the rails cut back,
+  and its markers go to the ECO, which destroys the wires of every signal
+  net they name and routes them again beside the hold buffers. The same
+  checker found run 13's M4 corner spacing fault in run 13's routed
+  database straight after detailed routing, whose last round had reported
+  none. It also reports markers at its own region edges that sign-off's
+  run of it leaves out as false; their nets are routed again too. The
+  stage judges nothing. It runs on the ECO's result as well
+  (``5_5_check``), for the record.
+* **Hold ECO in the build** (``flow/eco_hold.tcl``, from commit c55b591).
+* The routed reports, whose SPEF the ECO reads, now time the database with
+  the rails cut back (``5_4_rails.odb``). The partition's ECO, rerun on its
+  new SPEF, gave the same database, so its views did not change.
+
+A trial of the new ECO on a copy of run 13's routed top, at four threads,
+added 1,229 hold buffers (run 13's routes had taken more than 10 ps from
+1,177 endpoints) and routed them and the 184 nets of 577 markers to 0
+violations in four rounds. Its session then ran the checker over the whole
+block and grew to 31 GB, and the machine stopped it before it wrote its
+database; that check now runs in a stage of its own.
+
+Flow figures
+------------
+
+================================ ================= =================
+stage (own STA)                  run 13            run 14
+================================ ================= =================
+far clock sinks moved            none              35 (3 left)
+partition ``clk`` pins, FF       196 to 206 ps     196 to 206 ps
+AXI input hold at the tree, FF   +21 to +32 ps     +21 to +32 ps
+tree stage, func                 not kept          WNS +12.6 ps SS,
+                                                   WHS +4.4 ps
+global route, after repair       WNS -9.8 ps,      WNS -9.0 ps,
+                                 WHS +9.7 ps       WHS +8.5 ps
+global route overflow            0                 0
+detailed route                   5 rounds, 51 min  5 rounds, 50 min
+routed setup, func SS            +27.4 ps          +35.1 ps
+routed hold, func FF             -9.0 ps           -1.7 ps
+ECO slew swaps                   131               132
+route check markers              not run           564 (179 nets)
+ECO hold buffers                 not run           753
+ECO detailed route               not run           4 rounds, 0
+                                                   violations
+ECO stage                        1 min             23 min
+route check after the ECO        not run           336 markers
+================================ ================= =================
+
+Detailed routing::
+
+    Number of violations = 7695.
+    Number of violations = 794.
+    Number of violations = 294.
+    Number of violations = 9.
+    Number of violations = 0.
+
+The ECO read WHS -2.3 ps on 20 endpoints before and +1.6 ps after, and WNS
++35.1 ps before and +20.9 ps after, on the routed SPEF for every untouched
+net and pin loads only on the 1,506 nets it made or changed. Its detailed
+route went 1,071, 80, 67 and 0 violations.
+
+On the routed database before the ECO, with the routed SPEF and the
+typical corner, no register clock pin read over 55 ps of clock slew. The
+partitions' ``ring_clk`` pins read up to 83.5 ps (``u_port0``); sign-off's
+clock slew check counts register clock pins only, and the partition's view
+gives that pin no limit.
+
+Sign-off
+--------
+
+``make signoff`` (``tools/signoff_all.sh``) ran from 15:55 to 17:11 with
+both levels' layouts up to date. Eleven steps passed and one failed::
+
+    signoff: signoff_port passed in 1203 s
+        SIGNOFF PASS mcfe_port: 27 passed
+    signoff: signoff_top passed in 2729 s
+        SIGNOFF PASS mcfe_top: 29 passed; not applicable: frozen, antenna,
+        rebuilt, faults, record
+    scan shift: PASS (14 and 125 chains), reset x: PASS (23 and 73 outputs),
+    design figures: PASS (both levels), idle power: PASS (3.7%)
+    flat timing: FAIL (setup at SS in func and mbist)
+
+**Both levels are signed off.** The top's figures, from
+``build/signoff/mcfe_top/report.json``:
+
+================================ ===================== =====================
+check                            limit                 run 14
+================================ ===================== =====================
+setup, every mode, SS            0                     +26.3 ps
+                                                       (``axi6_rready`` to
+                                                       ``u_port6/axi_rready``)
+hold, every mode, FF             0                     +0.3 ps
+                                                       (``axi7_rready`` to
+                                                       ``u_port7/axi_rready``)
+hold, SS                         0                     +12.0 ps
+clock slew, TT                   60 ps                 34.2 ps
+port skew, clk, SS               62.5 ps               49.0 ps
+routing rules                    no marker             0
+DRC                              0                     0 (45 min)
+IR drop, VDD / VSS               2%                    1.02% / 0.96%
+power, workload, TT              reported              127.5 mW
+utilization                      reported              75.6%
+================================ ===================== =====================
+
+Hold at FF is met by 0.3 ps, on an AXI ``rready`` input with no hold
+buffer. The ECO's repair to a 10 ps margin ended at +1.6 ps on that same
+endpoint by its own timing (RSZ-0064, unable to repair all hold checks
+within margin), and on ``rready`` the window between hold and setup is
+narrow (below).
+
+Our checks on sign-off's output: idle power 3.7% (2.08 mW idle against
+55.41 mW under load). Flat timing of both levels on sign-off's netlists and
+parasitics met hold in all six sessions (+2.2 ps at FF, +9.7 ps at SS), and
+setup in shift, but missed setup at SS in func and mbist by 2.6 ps (TNS
+-13.3 ps), on ``u_port6/u_read_buffer/stage_data`` registers from
+``axi6_rready``. That path enters the partition, where ``rready`` reaches
+the R output registers' enables through a 50-load buffer, and the top's
+hold ECO put a 31 ps buffer (``hold13382``) on ``axi6_rready`` ahead of the
+port buffer. The top with the partition's views reads +26.3 ps on the same
+input, so the view and the flat netlist differ by about 29 ps on this arc;
+that difference has not been traced. Run 13's flat setup was +3.9 ps, with
+no hold buffer on that input.
+
+For the next pass: trace the view-to-flat difference on the ``rready``
+arcs, and keep the hold ECO off inputs whose flat setup is that close; the
+partitions' inputs still have no slew limit at the top (``rd_data`` and
+``scan_in`` nets up to about 1.5 ns at the far end, which sign-off does not
+judge), and their ``ring_clk`` pins read up to 83.5 ps of clock slew.
