@@ -147,9 +147,17 @@ setup in shift, but missed setup at SS in func and mbist by 2.6 ps (TNS
 the R output registers' enables through a 50-load buffer, and the top's
 hold ECO put a 31 ps buffer (``hold13382``) on ``axi6_rready`` ahead of the
 port buffer. The top with the partition's views reads +26.3 ps on the same
-input, so the view and the flat netlist differ by about 29 ps on this arc;
-that difference has not been traced. Run 13's flat setup was +3.9 ps, with
-no hold buffer on that input.
+input, so the view and the flat netlist differ by about 29 ps on this arc.
+Read from the two reports: the slow view's setup arc on ``axi_rready``
+(falling) is 139.2 ps from the partition's ``clk`` pin; the flat path takes
+433.7 ps from the pin to the register's D, 19.4 ps of setup, and its
+capture clock reaches the register 605.1 ps after the source, where the top
+with the view has ``u_port6/clk`` at 324.3 ps, which leaves about 281 ps
+inside the partition. That makes about 172 ps against the view's 139 ps.
+If the view carries no derate on the partition's own clock path, the 5%
+early derate there would account for some 15 ps of it; neither that nor the
+rest (the clock pin's 43 ps slew, each one's parasitics) has been traced. Run 13's flat setup was +3.9 ps, with no hold
+buffer on that input.
 
 For the next pass: trace the view-to-flat difference on the ``rready``
 arcs, and keep the hold ECO off inputs whose flat setup is that close; the
