@@ -111,9 +111,9 @@ First review
        active SRAM counts 1.5 mW.
      - signoff power and ir at both levels. Run 10: the partition's macro
        power is 9.01 mW, 1.5 mW for each of its six register files plus
-       15 uW from their Liberty, and its IR drop 0.17%. Run 13: the top's
-       VDD drop is 1.02% and VSS 0.96% against its 2.0%, with M8 and M9
-       pairs every 12.5 um (2.22% in run 12 at 25 um)
+       15 uW from their Liberty, and its IR drop 0.17%. Runs 13 and 14: the
+       top's VDD drop is 1.02% and VSS 0.96% against its 2.0%, with M8 and
+       M9 pairs every 12.5 um (2.22% in run 12 at 25 um)
    * - 12
      - With the root gates open, the clock gates, SRAM clock pins and tree wire
        of eight partitions come to about 2.9 pJ a cycle, so idle power cannot
@@ -126,7 +126,8 @@ First review
        the final netlists, and their ratio (``make idle-power``). Runs 10
        and 11: the whole design's standard cells draw 2.29 mW idle against
        55.67 mW under load (4.1%), a partition's 0.06 mW against 6.14 mW.
-       Run 13: 2.10 mW against 55.43 mW (3.8%)
+       Run 13: 2.10 mW against 55.43 mW (3.8%); run 14: 2.08 mW against
+       55.41 mW (3.7%)
    * - 13
      - The selector path is about 1,470 ps in RVT at SS with OCV, uncertainty
        and the derated SRAM setup, and hold buffers on the shared mux output
@@ -144,7 +145,7 @@ First review
      - low
      - Start at 130 x 92.5 um (about 12,000 um2), die about 310 x 426 um,
        corrected after the first synthesis.
-     - floorplan check in CI. Runs 10 and 13: 50.7% on 133.27 x 97.20 um
+     - floorplan check in CI. Runs 10, 13 and 14: 50.7% on 133.27 x 97.20 um
 
 Second review
 -------------
