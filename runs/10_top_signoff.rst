@@ -154,13 +154,21 @@ Read from the two reports: the slow view's setup arc on ``axi_rready``
 capture clock reaches the register 605.1 ps after the source, where the top
 with the view has ``u_port6/clk`` at 324.3 ps, which leaves about 281 ps
 inside the partition. That makes about 172 ps against the view's 139 ps.
-If the view carries no derate on the partition's own clock path, the 5%
-early derate there would account for some 15 ps of it; neither that nor the
-rest (the clock pin's 43 ps slew, each one's parasitics) has been traced. Run 13's flat setup was +3.9 ps, with no hold
+A session of the routed partition alone, at SS with its view's SPEF and
+SDC, then reported the same path from ``axi_rready``: 429.0 ps of data to
+the D pin under the 5% late derate, the capture clock at 274.4 ps under
+the 5% early derate, and 19.4 ps of setup, which make 174.0 ps. Without
+the derates the same figures give 429.0 / 1.05 + 19.4 - 274.4 / 0.95 =
+139.2 ps, the view's value to the tenth. So ``write_timing_model`` leaves
+the SDC's timing derates out of the view's check arcs, and each view's
+setup and hold times on the partition's inputs lack the specification's
+5% OCV inside the partition: 35 ps on this arc. Flat timing applies it,
+which is what it found. Run 13's flat setup was +3.9 ps, with no hold
 buffer on that input.
 
-For the next pass: trace the view-to-flat difference on the ``rready``
-arcs, and keep the hold ECO off inputs whose flat setup is that close; the
+For the next pass: views that carry the internal OCV on their input
+checks (or a top-level allowance for it, sized per arc), and the hold ECO
+kept off inputs whose flat setup is that close; the
 partitions' inputs still have no slew limit at the top (``rd_data`` and
 ``scan_in`` nets up to about 1.5 ns at the far end, which sign-off does not
 judge), and their ``ring_clk`` pins read up to 83.5 ps of clock slew.
