@@ -172,3 +172,45 @@ kept off inputs whose flat setup is that close; the
 partitions' inputs still have no slew limit at the top (``rd_data`` and
 ``scan_in`` nets up to about 1.5 ns at the far end, which sign-off does not
 judge), and their ``ring_clk`` pins read up to 83.5 ps of clock slew.
+
+Run 15: inputs held to the views' missing OCV
+---------------------------------------------
+
+Commit 57317e1 adds a pass to the ECO stage, after the hold buffers: paths
+into partition inputs with under 35 ps of setup (the 139.2 against 174.0 ps
+above) get in-place LVT swaps, and a swap that breaks hold is taken back.
+``make final-top`` at that commit reran only the ECO stage and what follows
+it; the hold ECO came out as in run 14 (753 buffers, the same counts and
+slacks), and the new pass swapped one hold buffer on each of three inputs:
+
+================================ ================= =================
+input (ECO's own timing)         before            after
+================================ ================= =================
+``u_port6/axi_rready``           +20.9 ps          +30.7 ps
+``u_port1/axi_rready``           +23.5 ps          +31.9 ps
+``u_port5/axi_rready``           +24.3 ps          +34.0 ps
+================================ ================= =================
+
+WHS stayed at +1.6 ps by the ECO's timing. The layout differs from run 14's
+in those three cells' threshold alone, so run 14's picture shows it too.
+
+The partition's layout and its sign-off are run 14's. The top's sign-off
+and our checks then ran as ``tools/signoff_all.sh`` runs them, step by step
+without the partition's sign-off, from 17:49 to 18:46, all seven steps
+passing::
+
+    SIGNOFF PASS mcfe_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    scan shift: PASS (125 chains), reset x: PASS (73 outputs),
+    design figures: PASS, idle power: PASS (3.7%), flat timing: PASS
+
+Sign-off's figures for the top are run 14's bar setup, now +34.0 ps at SS
+(``axi6_rready`` to ``u_port6/axi_rready``, from +26.3 ps); hold is still
++0.3 ps at FF on ``axi7_rready`` and +12.0 ps at SS. Flat timing now passes
+in all six sessions: setup +3.9 ps at SS inside a partition and +5.1 ps
+across the boundary (from -2.6 ps), hold +2.2 ps at FF.
+
+The views still carry no OCV on their input checks; the ECO's 35 ps margin
+stands in for it on setup only, and is sized on one arc. Hold on inputs
+has no such allowance: flat timing, which applies the derates, reads
++2.2 ps at FF.

@@ -44,22 +44,26 @@ run stage reached                level        WNS func   TNS func   hold     ove
     levels SIGNOFF PASS; our                                        (FF)                      die, 75.6%
     checks (FAIL: flat timing
     setup, -2.6 ps)
+15  ECO margin on partition      mcfe_top     +34.0 ps   0          +0.3 ps  0          0     0.1438 mm2    10_top_signoff.rst
+    inputs; top SIGNOFF PASS                                        (FF)                      die, 75.6%
+    and all our checks pass
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Runs 8, 10, 11, 12, 13 and 14 are timed by sign-off on its own extraction with propagated
+Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated
 clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` last wrote, in run 14, for both levels
-(its earlier versions in git hold runs 10, 11 and 13). Pictures of
+figures that ``signoff run --record`` last wrote: run 15's for the top and
+run 14's for the partition (its earlier versions in git hold runs 10, 11, 13
+and 14). Pictures of
 the placed and routed levels are in ``pictures/``: ``mcfe_port_final.png``
 (the layout of runs 8 and 10, which differ only in nine cells' threshold),
 ``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png`` (run 12),
 ``mcfe_top_final_run13.png`` (run 13) and ``mcfe_top_final_run14.png``
-(run 14).
+(runs 14 and 15, which differ in three cells' threshold).
 
-Runs 10, 11, 12, 13 and 14 were built by the flow of commits 920a16e,
-f373746, fc7c569, c127883 and 1608427 respectively (run 14's sign-off ran
+Runs 10 to 15 were built by the flow of commits 920a16e, f373746,
+fc7c569, c127883, 1608427 and 57317e1 respectively (run 14's sign-off ran
 at a8feb3a, which changes only ``signoff/pending``); the partition of runs
-13 and 14 is run 10's layout, which its stages found up to date.
+13 to 15 is run 10's layout, which its stages found up to date.

@@ -37,7 +37,7 @@ mcfe_top,hold_slack_ns,0.000339
 mcfe_top,max_delays_ns,1.25
 mcfe_top,period_ns,1.25
 mcfe_top,power_mw,127.522
-mcfe_top,setup_slack_ns,0.026277
+mcfe_top,setup_slack_ns,0.033967
 mcfe_top,synth_cells,18779
 mcfe_top,timed_endpoints,45281
 mcfe_top,wire_length_um,435462
