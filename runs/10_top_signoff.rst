@@ -204,6 +204,29 @@ passing::
     scan shift: PASS (125 chains), reset x: PASS (73 outputs),
     design figures: PASS, idle power: PASS (3.7%), flat timing: PASS
 
+``build/flat_timing/mcfe_top/summary.txt`` of run 15 (``make
+flat-timing FLAT_JOBS=2``)::
+
+    design     mode   corner   setup ps       TNS ps    hold ps  boundary setup   boundary hold  unconstrained  unannotated  result
+    mcfe_top   func   SS            3.9          0.0        9.7             5.1            30.7              0            0  PASS
+    mcfe_top   func   FF          274.7          0.0        2.2           278.4             2.2              0            0  PASS
+    mcfe_top   shift  SS          518.5          0.0        9.7          1024.3            30.7              0            0  PASS
+    mcfe_top   shift  FF          813.5          0.0        2.2          1134.5             2.2              0            0  PASS
+    mcfe_top   mbist  SS            5.1          0.0        9.7             5.1            31.6              0            0  PASS
+    mcfe_top   mbist  FF          274.7          0.0        4.1           278.4             4.1              0            0  PASS
+    flat timing: PASS
+
+Run 14's, for comparison::
+
+    design     mode   corner   setup ps       TNS ps    hold ps  boundary setup   boundary hold  unconstrained  unannotated  result
+    mcfe_top   func   SS           -2.6        -13.3        9.7            -2.6            30.7              0            0  FAIL(setup)
+    mcfe_top   func   FF          274.7          0.0        2.2           278.4             2.2              0            0  PASS
+    mcfe_top   shift  SS          518.5          0.0        9.7          1024.3            30.7              0            0  PASS
+    mcfe_top   shift  FF          813.5          0.0        2.2          1134.5             2.2              0            0  PASS
+    mcfe_top   mbist  SS           -2.6        -13.3        9.7            -2.6            31.6              0            0  FAIL(setup)
+    mcfe_top   mbist  FF          274.7          0.0        4.1           278.4             4.1              0            0  PASS
+    flat timing: FAIL
+
 Sign-off's figures for the top are run 14's bar setup, now +34.0 ps at SS
 (``axi6_rready`` to ``u_port6/axi_rready``, from +26.3 ps); hold is still
 +0.3 ps at FF on ``axi7_rready`` and +12.0 ps at SS. Flat timing now passes
