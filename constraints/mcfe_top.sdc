@@ -52,6 +52,10 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 4 [all_outputs]
 set_load 8 [existing ports axi* -filter "direction == output"]
 
+# The kit's transition limit, set on the design so that the pins of the
+# partitions' views are held to it as well as the top's own cells.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 # In shift every port is held to the ring and scan budget of 4 ns.
 source /opt/signoff/sdc.tcl

@@ -29,3 +29,10 @@ name = ["ring_clk"]
 modes = ["func", "shift", "mbist"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at 54% utilization, with the tree, repair, hold buffers, taps and
+# macros in (6,442 um2 on the frozen RTL), aspect 1 to 1.5, rows and tracks
+# rounded.
+[[goal]]
+figure = "die_area_um2"
+max = 12200

@@ -9,6 +9,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The kit's own transition limit, on every pin, the partitions' pins included
+[timing]
+max_slew_ns = 0.32
+
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "mbist"]
