@@ -111,9 +111,12 @@ Partition ports
 
 ``mcfe_port`` has the AXI signals of one port as ``axi_*`` (table above) on its
 outer edge, and the ports below on its spine side. Every input goes straight to
-a register and every output comes from one. The partition is reset by ``rst_n``
-and ``ring_rst_n`` as distributed by the top, which are synchronous active-low
-resets on ``clk`` and ``ring_clk``.
+a register and every output comes from one. R and B are the exception, as their
+outputs are read from two-entry slices through a multiplexer whose select is a
+register, and ``axi_rready`` and ``axi_bready`` reach only the slices' valid
+bits and read pointers. The partition is reset by ``rst_n`` and ``ring_rst_n``
+as distributed by the top, which are synchronous active-low resets on ``clk``
+and ``ring_clk``.
 
 =============== ===== ====== ==================================================
 port            dir   width  notes

@@ -38,7 +38,7 @@ Port partition
 ================== ============================================== ==========================
 unit               function                                       storage
 ================== ============================================== ==========================
-AXI slave          AW, W and AR skid buffers, B and R registers   flops
+AXI slave          AW, W and AR skid buffers, R and B slices      flops
 burst splitter     bursts into line requests, decode, class       flops
 command queue      CQ_DEPTH entries                               1 x fakeregfile_64x64
                                                                   and entry flops
@@ -176,6 +176,14 @@ reset. Slots are linked per AXI ID, each behind the previous slot of its ID,
 and only the head slot of an ID is returned. A slot is returned whole on R and
 freed when its last AXI beat has been taken.
 
+Beats leave through a two-entry R slice. The SRAM output holds a beat until the
+slice takes it, and the slice takes it whenever an entry was free at the start
+of the cycle, so three beats can wait and R carries one beat per cycle while
+``axi_rready`` is high. The R outputs are read from the entry at a registered
+read pointer. ``axi_rready`` only updates the entries' valid bits and that
+pointer, which keeps it off every wide enable. The slice adds no cycle, and a
+beat whose SRAM read is enabled in cycle N can be on R in cycle N+2.
+
 Order rules
 ~~~~~~~~~~~
 
@@ -188,7 +196,9 @@ follows:
 * B responses leave in AW order. A count of lines not yet sent is kept with
   each burst, because the selector can send the lines of a burst out of order.
   A burst gets its B when the count is zero, that is when all its lines have
-  been granted and their beats have left on ``wd_*``.
+  been granted and their beats have left on ``wd_*``. It then moves into a
+  two-entry B slice built like the R slice, so ``axi_bready`` too reaches only
+  valid bits and a read pointer.
 * The top passes commands and write data to the DRAM controller in grant order,
   and the controller keeps the order of commands to one line that it has
   accepted.

@@ -33,6 +33,11 @@ module mcfe_port_bresp (
   logic [3:0] counted_burst;
   logic       head_done;
   logic       pop;
+  logic [1:0] response_valid;
+  logic [1:0] response_valid_next;
+  logic [5:0] response_id [2];
+  logic       write_pointer;
+  logic       read_pointer;
 
   assign burst_room  = (fill != 5'd16);
   assign burst_index = tail;
@@ -71,7 +76,7 @@ module mcfe_port_bresp (
 
   // ORDER
   assign head_done = (fill != 5'd0) & closed[head] & (burst_lines[head] == 6'd0);
-  assign pop       = head_done & (~axi_bvalid | axi_bready);
+  assign pop       = head_done & ~(&response_valid);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -85,19 +90,41 @@ module mcfe_port_bresp (
     end
   end
 
-  // B OUTPUT
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      axi_bvalid <= 1'b0;
-      axi_bid    <= '0;
-    end else if (pop) begin
-      axi_bvalid <= 1'b1;
-      axi_bid    <= burst_ids[head];
-    end else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+  // B SLICE
+  // A burst moves into the slice only while it is not full before this
+  // cycle's pop, so axi_bready reaches nothing but the valid bits and the read
+  // pointer.
+  always_comb begin
+    response_valid_next = response_valid;
+    if (axi_bready) begin
+      response_valid_next[read_pointer] = 1'b0;
+    end
+    if (pop) begin
+      response_valid_next[write_pointer] = 1'b1;
     end
   end
 
-  assign empty = (fill == 5'd0) & ~axi_bvalid;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      response_valid <= '0;
+      write_pointer  <= 1'b0;
+      read_pointer   <= 1'b0;
+    end else begin
+      response_valid <= response_valid_next;
+      write_pointer  <= write_pointer ^ pop;
+      read_pointer   <= read_pointer ^ (axi_bvalid & axi_bready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      response_id[write_pointer] <= burst_ids[head];
+    end
+  end
+
+  assign axi_bvalid = response_valid[read_pointer];
+  assign axi_bid    = response_id[read_pointer];
+
+  assign empty = (fill == 5'd0) & ~(|response_valid);
 
 endmodule

@@ -94,17 +94,19 @@ module mcfe_port_read_buffer (
   logic        choice_found;
   logic [4:0]  lower_choice;
 
-  // OUTPUT STAGES
+  // R SLICE
   logic        data_valid;           // SRAM output holds an unsent beat
   logic [5:0]  data_id;
   logic        data_last;
-  logic        stage_valid;
-  logic [5:0]  stage_id;
-  logic        stage_last;
-  logic [127:0] stage_data;
   logic [127:0] sram_data;
-  logic        output_load;
   logic        data_taken;
+  logic [1:0]  entry_valid;
+  logic [1:0]  entry_valid_next;
+  logic [1:0]  entry_last;
+  logic [5:0]  entry_id   [2];
+  logic [127:0] entry_data [2];
+  logic        write_pointer;
+  logic        read_pointer;
 
   // WRITE PORT
   logic [1:0]  rd_beat;
@@ -259,7 +261,7 @@ module mcfe_port_read_buffer (
     successor_ready = |successor;
   end
 
-  assign issue     = active & (~data_valid | ~stage_valid);
+  assign issue     = active & (~data_valid | ~(&entry_valid));
   assign finish    = issue & (active_count == 6'd0);
   assign load      = (~active | finish) & (choice_valid | (finish & successor_ready));
   assign load_slot = choice_valid ? choice_slot : successor_slot;
@@ -344,31 +346,36 @@ module mcfe_port_read_buffer (
 
   assign sram_data = {sram_high_data, sram_low_data};
 
-  // R OUTPUT
-  // The SRAM output holds its beat until it is taken, so with the stage and
-  // the output register three beats can wait and R runs at one beat per cycle.
-  // axi_rready only selects the hold of the output and stage registers.
-  assign output_load = ~axi_rvalid | axi_rready;
-  assign data_taken  = data_valid & (output_load | ~stage_valid);
+  // R SLICE
+  // Entries load only while the slice is not full before this cycle's pop, so
+  // axi_rready reaches nothing but the valid bits and the read pointer. The
+  // SRAM output holds its beat until taken, which keeps one beat per cycle.
+  assign data_taken = data_valid & ~(&entry_valid);
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (axi_rready) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (data_taken) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      axi_rvalid  <= 1'b0;
-      axi_rlast   <= 1'b0;
-      stage_valid <= 1'b0;
-      data_valid  <= 1'b0;
+      data_valid    <= 1'b0;
+      entry_valid   <= '0;
+      entry_last    <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      data_valid <= issue | (data_valid & ~data_taken);
-      if (output_load) begin
-        axi_rvalid  <= stage_valid | data_valid;
-        if (stage_valid) begin
-          axi_rlast <= stage_last;
-        end else if (data_valid) begin
-          axi_rlast <= data_last;
-        end
-        stage_valid <= stage_valid & data_valid;
-      end else if (!stage_valid) begin
-        stage_valid <= data_valid;
+      data_valid    <= issue | (data_valid & ~data_taken);
+      entry_valid   <= entry_valid_next;
+      write_pointer <= write_pointer ^ data_taken;
+      read_pointer  <= read_pointer ^ (axi_rvalid & axi_rready);
+      if (data_taken) begin
+        entry_last[write_pointer] <= data_last;
       end
     end
   end
@@ -381,24 +388,17 @@ module mcfe_port_read_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (output_load && (stage_valid || data_valid)) begin
-      if (stage_valid) begin
-        axi_rid   <= stage_id;
-        axi_rdata <= stage_data;
-        stage_id   <= data_id;
-        stage_data <= sram_data;
-        stage_last <= data_last;
-      end else begin
-        axi_rid   <= data_id;
-        axi_rdata <= sram_data;
-      end
-    end else if (!stage_valid) begin
-      stage_id   <= data_id;
-      stage_data <= sram_data;
-      stage_last <= data_last;
+    if (data_taken) begin
+      entry_id[write_pointer]   <= data_id;
+      entry_data[write_pointer] <= sram_data;
     end
   end
 
-  assign empty = ~(|allocated) & ~axi_rvalid & ~stage_valid & ~data_valid;
+  assign axi_rvalid = entry_valid[read_pointer];
+  assign axi_rid    = entry_id[read_pointer];
+  assign axi_rdata  = entry_data[read_pointer];
+  assign axi_rlast  = entry_last[read_pointer];
+
+  assign empty = ~(|allocated) & ~(|entry_valid) & ~data_valid;
 
 endmodule
