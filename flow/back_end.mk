@@ -23,8 +23,7 @@ endef
 define global_and_detail
 	$(call openroad_stage,$(1),$(2)/route,5_1_global_route,global_route.tcl,$(2)/cts/$(1).odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/route/5_1_global_route.odb $(2)/route/5_1_global_route.rpt,func,SS)
 	$(call openroad_stage,$(1),$(2)/route,$(1),detail_route.tcl,$(2)/route/5_1_global_route.odb,$(4),$(2)/route/$(1).odb $(2)/route/$(1).rpt,func,SS)
-	$(call openroad_stage,$(1),$(2)/route,5_4_rails,trim_rails.tcl,$(2)/route/$(1).odb,$(4),$(2)/route/5_4_rails.odb,func,SS)
-	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/5_4_rails.odb,$(3) $(4))
+	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/$(1).odb,$(3) $(4))
 endef
 
 # fill_and_stream LEVEL DIR EXTRA_INPUTS STREAM_ARGUMENTS STREAM_INPUTS ROUTED_DB
@@ -49,7 +48,7 @@ route-port: cts-port
 # swapped to LVT in place on the routed database, which keeps every wire.
 # Hold misses left after that get buffers, placed and routed on their own.
 eco-port: route-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/5_4_rails.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/mcfe_port.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
 
 final-port: eco-port
 	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,,$(PORT_DIR)/eco/5_5_eco.odb)
@@ -73,10 +72,10 @@ route-top: cts-top
 # ECO's session after its detailed route, the checker took that session to
 # 31 GB, and the machine stopped it.
 route-check-top: route-top
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/route,5_4_check,route_check.tcl,$(TOP_DIR)/route/5_4_rails.odb,,$(TOP_DIR)/route/5_4_check.rpt,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/route,5_4_check,route_check.tcl,$(TOP_DIR)/route/mcfe_top.odb,,$(TOP_DIR)/route/5_4_check.rpt,func,SS)
 
 eco-top: route-check-top
-	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/5_4_rails.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl $(TOP_DIR)/route/5_4_check.rpt,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/mcfe_top.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl $(TOP_DIR)/route/5_4_check.rpt,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_check,route_check.tcl,$(TOP_DIR)/eco/5_5_eco.odb,,$(TOP_DIR)/eco/5_5_check.rpt,func,SS)
 
 final-top: eco-top

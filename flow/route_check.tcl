@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # out of its last round with no violation, yet the router's checker, run
 # afresh over the whole block, found an M4 corner spacing fault between two
 # signal nets that the routing had left. The checker runs here once more on
-# the routed database, with the rails cut back, and its markers go to the
+# the routed database, and its markers go to the
 # ECO stage, which routes their nets again; it runs on the ECO's result
 # too, for the record. Some markers at the checker's own region edges are
 # false; their nets are simply routed again as well. This stage judges

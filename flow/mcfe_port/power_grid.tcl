@@ -1,4 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
+
+# ROWS AT THE MACROS
+# The rails follow the rows, so the rows are cut back to each macro's halo
+# before the grid is built. Otherwise the M1 and M2 rails run through the
+# macros, whose obstructions cover those layers.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # SUPPLY NETS
 global_connect
