@@ -229,3 +229,189 @@ for it as it stood, the sixth in the sign-off limits of the top.
        partition plus 9 mW for its six SRAMs once that power is measured.
      - signoff power and ir (partition current present at the M6 pins in the
        top report)
+
+Review of the R and B register slices
+-------------------------------------
+
+The R output and stage registers and the B register of the port partition were
+replaced by two-entry slices, so that ``axi_rready`` and ``axi_bready`` reach
+only valid bits and a read pointer. A third review worked thirteen cases cycle
+by cycle through ``mcfe_port_read_buffer``, ``mcfe_port_bresp`` and their
+connections in ``mcfe_port``, against the specification and the interface note.
+It read the RTL and ran no simulation. No case showed a functional fault. The
+output timing of R stays open until the partition is synthesized and timed
+again. A bench run is named only where it exercises the case, and none of them
+has been run on this RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 7 35 16
+
+   * - #
+     - case
+     - severity
+     - fault
+     - why it holds, or what is open
+     - covered by
+   * - 21
+     - ``axi_rready`` is high in every cycle while slots stream. R must carry
+       one beat a cycle, and a beat whose SRAM read is enabled in cycle N must
+       be on R in cycle N+2.
+     - medium
+     - no
+     - With one entry valid the slice is not full, so ``data_taken`` and
+       ``issue`` are high in every cycle and one entry is written as the other
+       is popped. After a stall the full slice pops once without a take and
+       then runs at one beat a cycle with ``axi_rvalid`` held high. A read in
+       N gives ``data_valid`` in N+1 and a valid entry in N+2, as the old
+       output register did.
+     - none. ``test=workload`` measures channel use, which one port at half
+       rate would not lower, and no run measures the R rate or delay of a
+       port
+   * - 22
+     - ``axi_rready`` toggles every cycle, or follows a random pattern, while
+       beats stream.
+     - high
+     - no
+     - The valid bit at the read pointer is cleared only by ``axi_rready``,
+       and the pointer moves only on a handshake. An entry is written only
+       while the slice is not full, which with one valid entry is always the
+       other entry. The beat on R therefore keeps its ID, data and ``rlast``
+       while ``axi_rready`` is low, and beats leave in the order they were
+       taken.
+     - ``test=random`` (``rready`` high on 60 to 100% of cycles at random, the
+       master fails a changed or dropped beat, the scoreboard checks order
+       and data)
+   * - 23
+     - ``axi_rready`` is high with ``axi_rvalid`` low in the cycle a beat
+       enters the empty slice, where the write and read pointers are equal.
+     - high
+     - no
+     - ``entry_valid_next`` clears the bit at the read pointer first and sets
+       the bit at the write pointer after it, so the new beat is kept. The
+       read pointer does not move, because its update is qualified with
+       ``axi_rvalid``. The B slice is built the same way.
+     - every bench run, since the masters hold ``rready`` and ``bready`` high
+       by default (``test=ordering``, ``test=latency``)
+   * - 24
+     - The slice is full with ``axi_rready`` low, a third beat waits at the
+       SRAM output, and read data for other slots is written meanwhile.
+     - high
+     - no
+     - With ``data_valid`` high and the slice full, ``issue`` is low, so the
+       read clock gate stays closed and the macro holds its output. Writes use
+       the macro's other port. ``data_id`` and ``data_last`` load only on
+       ``issue`` and stay with the held beat. A slot is freed at its last SRAM
+       read, earlier than the specification words it, but a refill of that
+       slot cannot reach a beat held in an entry or in the output latch.
+     - ``test=random``, by chance only. No run counts the cycles with the
+       slice full
+   * - 25
+     - ``rlast`` and the ID at a line boundary, where one slot finishes and
+       the next slot, of another ID, issues in the following cycle while
+       ``axi_rready`` stalls around it.
+     - high
+     - no
+     - The ID and last flag are captured with each SRAM read and copied into
+       the entry with the data, so they cannot slip against it. The slice
+       keeps order, so a line leaves whole and the ID changes only after
+       ``rlast``.
+     - ``test=ordering`` and ``test=random`` (the scoreboard checks ``rlast``
+       on every beat and that no beat of another ID falls inside a line)
+   * - 26
+     - Core reset with both R entries full, a beat at the SRAM output and two
+       B responses in the B slice.
+     - medium
+     - no
+     - ``clear`` resets the valid bits, both pointers of each slice,
+       ``entry_last`` and ``data_valid`` at one edge. ``axi_rvalid`` and
+       ``axi_bvalid`` are low from the next cycle and the slices start again
+       from entry 0. The held beats are dropped, as the old output and stage
+       registers dropped theirs.
+     - ``test=reset_core`` (reset in mid-traffic). Its ``rready`` is high, so
+       at most one entry is held at the reset
+   * - 27
+     - MBIST is started while beats sit in the R slice or at the SRAM output of
+       a disabled port whose master holds ``rready`` low.
+     - high
+     - no
+     - The start needs every port disabled and ``port_idle`` high. The read
+       buffer is empty only with no slot allocated, no entry valid and no beat
+       at the SRAM output, so the start is refused until the master has taken
+       the beats. ``bist_select`` then clears the slices. Entries are flops,
+       so BIST reads of the macros cannot change them.
+     - none. ``test=mbist`` refuses a start under traffic with ``rready``
+       high, and no run holds a beat in the slice at a start
+   * - 28
+     - A sleep request, a disable or a root-gate stop while a beat or a B
+       response sits in a slice. A handshake with the clock stopped would send
+       the beat again after the wake.
+     - high
+     - no
+     - ``idle`` contains the valid bits of both slices and ``data_valid``, and
+       ``sleep_ack`` needs ``idle`` in the cycle it is set. In the cycle of the
+       last handshake the entry is still valid, so ``idle`` rises only in the
+       cycle after it. The top requests a stop only on ``port_idle``, which is
+       this term registered.
+     - none. ``test=idle`` and ``test=disable`` stop ports with ``rready`` and
+       ``bready`` high, and no run holds a response through a sleep request
+   * - 29
+     - ``axi_bready`` is low for hundreds of cycles while bursts complete.
+     - medium
+     - no
+     - Two responses fill the B slice and ``pop`` stops. Completed bursts stay
+       in the 16-entry queue until ``burst_room`` falls and AW stalls. An entry
+       is released when its response enters the slice, so up to 18 bursts can
+       wait for B instead of 17, which the interface leaves open. ``axi_bid``
+       is copied at ``pop`` and every line of the popped burst has left, so a
+       new burst in that entry changes nothing. Once ``axi_bready`` is high, B
+       leaves one response a cycle.
+     - none. ``test=random`` holds ``bready`` low on at most 40% of cycles at
+       random, so long stalls and a full B slice occur by chance only
+   * - 30
+     - Unknown outputs after reset. ``axi_bid`` is no longer reset, and
+       ``axi_rid`` and ``axi_rdata`` are read from entries without reset.
+     - low
+     - no
+     - ``axi_rvalid``, ``axi_bvalid`` and ``axi_rlast`` come from valid bits,
+       ``entry_last`` and pointers that are all reset, so they are known. IDs
+       and data are payload in the four-state reset simulation and free under
+       AXI while valid is low. ``axi_bid`` read 0 before the change and is
+       unknown now. No rule forbids this, but the claim of unchanged behaviour
+       after reset does not hold for that output.
+     - none yet. ``make reset-x-port`` checks ``rvalid``, ``bvalid`` and
+       ``rlast`` but has run only on netlists of the earlier RTL
+   * - 31
+     - Four-state reset at the top. The partition reset arrives through the
+       top's synchronizer and ``core_rst_n``, and the masters may hold
+       ``rready`` and ``bready`` high from the start.
+     - medium
+     - no
+     - ``clear`` is high in every cycle with ``core_rst_n`` low, whatever
+       ``bist_select`` holds, so the valid bits and pointers are known from
+       the first edge in reset, as the old ``axi_rvalid`` was. A ready that is
+       high with valid low leaves the pointers alone.
+     - none yet. ``make reset-x-top`` holds both readies at 1 but has not run
+       on this RTL
+   * - 32
+     - Scan shift and test mode.
+     - low
+     - no
+     - The slices have no clock gate and no ``test_mode`` term. The partition
+       gains 11 flops (275 against 273 in R, 16 against 7 in B), so its 13
+       core chains stay at about 430 flops against the limit of 500. In test
+       mode the SRAM read clock gate is open, but the macro still reads only
+       with its enable, which keeps a held beat.
+     - none yet. The scan shift simulation has not run on a netlist with the
+       slices
+   * - 33
+     - Output timing of R. ``read_pointer`` now selects every R output bit,
+       about 140 loads, on the path from the entries to the ``axi_r*`` pins.
+     - medium
+     - open
+     - ``axi_rready`` and ``axi_bready`` now reach three flops each through a
+       few gates, which frees the input path. The wide fanout moves to the
+       output side, where the pointer's buffer tree and a 2:1 multiplexer
+       must fit within the 0.675 ns AXI output budget of the partition and the
+       40 ps setup uncertainty. This path has not been timed.
+     - none yet. Partition and flat timing on a netlist with the slices

@@ -84,7 +84,8 @@ one clock at a time. It keeps these tables as in the plan.
 * The request register (link) and the command behind it.
 * The write burst counts, and the write data pull.
 * The read buffer slots, with a head and tail per AXI ID, a next pointer per
-  slot and the R output register.
+  slot and one R output register. The two-entry R slice of commit 343e1c5,
+  made after the model was checked, is not in the model.
 * In the top, the slot counter, the arbiter input register, the grant
   register and the open rows.
 

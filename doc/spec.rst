@@ -174,7 +174,10 @@ The read buffer has 32 slots of four beats in two macros (data bits 63:0 and
 reserved before the read is issued and ``dram_rd_ready`` stays high outside
 reset. Slots are linked per AXI ID, each behind the previous slot of its ID,
 and only the head slot of an ID is returned. A slot is returned whole on R and
-freed when its last AXI beat has been taken.
+freed when its last beat has been read from the macros. Up to three beats of
+its line (one at the SRAM output and two in the R slice) can then still wait
+for ``axi_rready``, and they no longer need the slot, so its tag can go out on
+a new read before they are taken.
 
 Beats leave through a two-entry R slice. The SRAM output holds a beat until the
 slice takes it, and the slice takes it whenever an entry was free at the start
@@ -840,7 +843,19 @@ simulation: ``axi_rlast`` is reset, and the link register loads only with a
 read in flight. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and the commit message states it.
 
+One change has been made since the freeze, in commit 343e1c5: the R and B
+slices of the partition. Our timing reports of the routed top named
+``axi_rready`` as the top's worst setup path at global route (-16 ps, run 13),
+its worst hold at FF (+0.3 ps, runs 14 and 15) and the flat-timing setup miss
+(-2.6 ps, run 14). It reached the load enables of about 50 R output and stage
+registers through one buffer, which left no window between hold and setup.
+The slices take ``axi_rready`` and ``axi_bready`` to a few flops only, with the
+same throughput and latency. The change was read against the requirements and
+this specification for faults (*Polyhalite-MCFE design review*, section Review
+of the R and B register slices).
+
 CQ_DEPTH is 32 and the chains are 13 + 1 per partition and 12 + 1 at the top,
-from the first synthesis. The partition outline (133.70 x 97.20 um) and the
-spine width (40 um) stand as placed in the first full pass, and sign-off holds
-the outline as goals in each level's configuration.
+from the first synthesis. The partition outline is sized from the
+areas measured on the finished partition (runs 10 and 14) to the planned 54%
+utilization, and sign-off holds it to a goal of at most 12,200 um2. The spine
+width (32 um) comes from the routed top's track use in run 15.
