@@ -11,18 +11,18 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # PLAN
 TARGET_UTILIZATION = 54.0
-UTILIZATION_BELOW = 3.0       # the outline rounds up to rows and tracks
-UTILIZATION_ABOVE = 1.0
-TREE_AND_REPAIR = 1.15
-HOLD_BUFFER_AREA = 170.0
+UTILIZATION_BELOW = 0.4       # the width rounds up by one 0.432 um column, 0.34% of a 127 um core
+UTILIZATION_ABOVE = 0.2       # placed and synthesized areas scale to the finish slightly apart
+TREE_AND_REPAIR = 1.117       # finished over placed cell area, hold buffers in (runs 10 and 14: 4,725.2 / 4,230.7 um2)
 PIN_CHANNEL = 8.0
 MACRO_HALO = 2.0
 FLUSH = 0.3
 CHAIN_LIMIT = 500
-SPINE_WIDTH = 40.0
+SPINE_WIDTH = 32.0
 CHANNEL_LIMIT = 12.0
-OUTER_STRIP = 5.0
-EDGE_STRIP = 10.0
+OUTER_STRIP = 8.0
+SOUTH_STRIP = 10.0
+NORTH_STRIP = 6.48
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = {"mcfe_port": "M6", "mcfe_top": "M7"}
 SUPPLY_PIN_LAYER = {"mcfe_port": "M6", "mcfe_top": "M9"}
@@ -242,11 +242,11 @@ def check_port(verdict, found, values):
     verdict.check(float(values.get("target_utilization", 0)) * 100 == TARGET_UTILIZATION,
                   f"flow setting target_utilization is {values.get('target_utilization')}, plan 0.54")
     placed = 100 * (found["cell_area"] + found["tap_area"] + macro_area) / core_area
-    final = 100 * (found["cell_area"] * TREE_AND_REPAIR + HOLD_BUFFER_AREA + found["tap_area"] + macro_area) / core_area
+    final = 100 * (found["cell_area"] * TREE_AND_REPAIR + found["tap_area"] + macro_area) / core_area
     verdict.check(placed <= TARGET_UTILIZATION, f"utilization at placement {placed:.1f}%")
     verdict.check(TARGET_UTILIZATION - UTILIZATION_BELOW <= final <= TARGET_UTILIZATION + UTILIZATION_ABOVE,
                   f"utilization with tree, repair and hold buffers {final:.1f}%, "
-                  f"target {TARGET_UTILIZATION:.0f}% -{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f}")
+                  f"target {TARGET_UTILIZATION:.0f}% -{UTILIZATION_BELOW:.1f}/+{UTILIZATION_ABOVE:.1f}")
     verdict.check(found["unplaced"] == 0, f"{found['unplaced']} instances unplaced")
 
     # MACROS
@@ -327,8 +327,10 @@ def check_top(verdict, found, values):
     verdict.check(spine >= SPINE_WIDTH - 0.5, f"spine {spine:.2f} um, plan {SPINE_WIDTH:.0f}")
     outer = min(min(m["box"][0] for m in west) - die[0], die[2] - max(m["box"][2] for m in east))
     verdict.check(outer >= OUTER_STRIP - 0.5, f"AXI strips {outer:.2f} um, plan {OUTER_STRIP:.0f}")
-    edge = min(die[3] - max(m["box"][3] for m in west + east), min(m["box"][1] for m in west + east) - die[1])
-    verdict.check(edge >= EDGE_STRIP - 0.5, f"north and south strips {edge:.2f} um, plan {EDGE_STRIP:.0f}")
+    north = die[3] - max(m["box"][3] for m in west + east)
+    south = min(m["box"][1] for m in west + east) - die[1]
+    verdict.check(north >= NORTH_STRIP - 0.5, f"north strip {north:.2f} um, plan {NORTH_STRIP:.2f}")
+    verdict.check(south >= SOUTH_STRIP - 0.5, f"south strip {south:.2f} um, plan {SOUTH_STRIP:.2f}")
 
     # PINS
     spine_low = max(m["box"][2] for m in west)

@@ -20,13 +20,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set planned_area [expr {$cell_area * $growth + $hold_buffer_area + $tap_area + $macro_area}]
-set core_area [expr {$planned_area / $target_utilization}]
-set width [expr {ceil(sqrt($core_area * $aspect_ratio) / $size_step_x) * $size_step_x}]
-set height [expr {ceil(($core_area / $width + 2 * $rail_margin) / $size_step_y) * $size_step_y - 2 * $rail_margin}]
+# The growth and tap density are measured on the finished partition. Taps
+# follow the core, so they come off the target. The height goes to whole
+# rows and tracks first and the width takes the rest, so that rounding
+# costs at most one 0.432 um column of the core.
+set planned_area [expr {$cell_area * $growth + $macro_area}]
+set core_area [expr {$planned_area / ($target_utilization - $tap_density)}]
+set height [expr {round((sqrt($core_area / $aspect_ratio) + 2 * $rail_margin) / $size_step_y) * $size_step_y - 2 * $rail_margin}]
 
 # A small netlist would squeeze the band between the two macro rows, so the
-# height keeps 20 um there and the width gives way.
+# height keeps 20 um there.
 set tallest 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -34,15 +37,14 @@ foreach inst [$block getInsts] {
   }
 }
 set least_height [expr {ceil((2 * $tallest + 20.0 + 2 * $rail_margin) / $size_step_y) * $size_step_y - 2 * $rail_margin}]
-if {$height < $least_height} {
-  set height $least_height
-  set width [expr {ceil($core_area / $height / $size_step_x) * $size_step_x}]
-}
+set height [expr {max($height, $least_height)}]
+set width [expr {ceil($core_area / $height / $size_step_x) * $size_step_x}]
 if {$width / $height < 1.0 || $width / $height > 1.5} {
   error [format "outline %.3f x %.3f um is outside the aspect range 1 to 1.5" $width $height]
 }
-puts [format "FLOORPLAN cell area %.0f um2, macros %.0f um2, planned %.0f um2, core %.3f x %.3f um, aspect %.2f" \
-  $cell_area $macro_area $planned_area $width $height [expr {$width / $height}]]
+puts [format "FLOORPLAN cell area %.0f um2, macros %.0f um2, planned %.0f um2 before taps, core %.3f x %.3f um, aspect %.2f, planned utilization %.2f%%" \
+  $cell_area $macro_area $planned_area $width $height [expr {$width / $height}] \
+  [expr {100.0 * ($planned_area / ($width * $height) + $tap_density)}]]
 
 # The core stands back from the die by two rows' height, so that the rails
 # get their vias and never reach the edge as supply pins.

@@ -15,7 +15,7 @@ set port_height [expr {[$port_master getHeight] / double($dbu)}]
 # between them, ring and scan strip.
 proc snap {value step} { expr {ceil($value / $step) * $step} }
 set width [snap [expr {2 * ([snap $outer_strip $size_step_x] + $port_width) + $spine_width}] $size_step_x]
-set height [snap [expr {2 * $edge_strip + 4 * $port_height + 3 * $channel_height}] $size_step_y]
+set height [snap [expr {$south_strip + $north_strip + 4 * $port_height + 3 * $channel_height}] $size_step_y]
 puts [format "FLOORPLAN partition %.3f x %.3f um, die %.3f x %.3f um, %.4f mm2" \
   $port_width $port_height $width $height [expr {$width * $height * 1e-6}]]
 

@@ -28,7 +28,7 @@ set east_x [expr {floor(($die_width - $west_x - $port_width) / 0.048) * 0.048}]
 # so the partitions' pins land on track. The channels come out at the largest
 # such step within the planned height.
 set row_pitch [expr {floor(($port_height + $channel_height) / $size_step_y) * $size_step_y}]
-set south_y [expr {ceil($edge_strip / $size_step_y) * $size_step_y}]
+set south_y [expr {ceil($south_strip / $size_step_y) * $size_step_y}]
 dict for {index inst} $partitions {
   if {$index < 4} {
     set row $index

@@ -1,8 +1,9 @@
 # FLOORPLAN
-set spine_width        40.0   ;# to be fixed from the first full pass's congestion map
-set channel_height     12.0
+set spine_width        32.0   ;# run 15 used 37% of M3, 24% of M5 and 6% of M7 tracks in 40 um, cells 21% of its area
+set channel_height     6.48   ;# power and the AXI valid nets to the spine; run 15 placed 11 um2 of cells in all six
 set outer_strip        8.0    ;# AXI port buffers; 5 um overflowed in the first full pass (run 9)
-set edge_strip         10.0   ;# ring, scan and DRAM buffers, north and south
+set south_strip        10.0   ;# DRAM port buffers and input registers, 202 um2 in run 15
+set north_strip        6.48   ;# ring and scan port buffers, 41 um2 in run 15
 set size_step_x        0.432  ;# sites and M5 tracks
 set size_step_y        2.16   ;# rows and M4 tracks
 set rail_margin        0.54
