@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The growth and tap density are measured on the finished partition. Taps
-# follow the core, so they come off the target. The height goes to whole
+# The growth and tap density are measured on a partition routed at this
+# outline. Taps follow the core, so they come off the target. The height goes to whole
 # rows and tracks first and the width takes the rest, so that rounding
 # costs at most one 0.432 um column of the core.
 set planned_area [expr {$cell_area * $growth + $macro_area}]

@@ -1,8 +1,8 @@
 # FLOORPLAN
 set target_utilization 0.54   ;# cells, taps and macros over the core, with the tree and repair in
 set aspect_ratio       1.40   ;# width over height
-set growth             1.1234 ;# finished over scan-netlist cell area, tree, repair and hold buffers in (runs 10 and 14: 4,725.2 / 4,206 um2)
-set tap_density        0.00635 ;# tap cells over the core (runs 10 and 14: 80.7 / 12,706 um2)
+set growth             1.097  ;# routed over scan-netlist cell area at this outline, tree, repair and hold buffers in (run 16: 4,613.4 / 4,206 um2)
+set tap_density        0.0066 ;# tap cells over the core (run 16: 78.6 / 11,937 um2)
 set size_step_x        0.432  ;# sites and M5 tracks
 set size_step_y        2.16   ;# rows and M4 tracks, on the die
 set rail_margin        0.54   ;# two rows between die and core
