@@ -36,14 +36,34 @@ dict for {chain flops} $chains {
   }
 }
 
-# ORDER BY LOCATION
-# Each chain is walked from its scan_in pin to the nearest flop not yet
-# taken. A chain must not end on a flop that samples the other clock domain,
-# the first stage of a synchronizer above all, so such a flop is moved
-# towards the front. The launching clocks are taken from the timing paths,
-# which also see through the partitions' timing views at the top. A flop fed
-# from an asynchronous input pin (the level's asynchronous_inputs) is a
-# synchronizer's first stage as well.
+# CLOCK GATE GROUPS
+# Flops under one clock gate share its tree, while the arrivals of two gates
+# differ by tens of ps, and each hop from an early gate to a late one needs
+# hold buffers on SI. A flop's group is the gate, or the clock port, that
+# drives its CLK net through buffers.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "NULL"} { return [$net getName] }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# ORDER BY CLOCK GATE AND LOCATION
+# Each chain takes its gate groups one at a time, each walked from the point
+# where the chain stands to the nearest flop not yet taken. The next group is
+# the one that holds the nearest flop to the end of the walk, so a chain hops
+# once into each group. A chain must not end on a flop that samples the
+# other clock domain, the first stage of a synchronizer above all, so such a
+# flop is moved towards the front. The launching clocks are taken from the
+# timing paths, which also see through the partitions' timing views at the
+# top. A flop fed from an asynchronous input pin (the level's
+# asynchronous_inputs) is a synchronizer's first stage as well.
 proc pin_location {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [list [$box xCenter] [$box yCenter]]
@@ -64,29 +84,59 @@ proc crosses_domains {inst clock} {
   return 0
 }
 
+# Index and distance of the point nearest to x y, points being {inst x y}.
+proc nearest {points x y} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+proc count_hops {walk} {
+  set hops 0
+  set previous ""
+  foreach inst $walk {
+    set group [clock_group $inst]
+    if {$previous ne "" && $group ne $previous} { incr hops }
+    set previous $group
+  }
+  return $hops
+}
+
 set order [dict create]
 dict for {chain flops} $chains {
-  set points {}
+  set groups [dict create]
   foreach inst $flops {
-    lappend points [list $inst {*}[$inst getLocation]]
+    dict lappend groups [clock_group $inst] [list $inst {*}[$inst getLocation]]
   }
   lassign [pin_location "scan_in\[$chain\]"] x y
   set walk {}
-  while {[llength $points]} {
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach point $points {
-      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+  while {[dict size $groups]} {
+    set next ""
+    set next_distance inf
+    dict for {group points} $groups {
+      set distance [lindex [nearest $points $x $y] 1]
+      if {$distance < $next_distance} {
+        set next $group
+        set next_distance $distance
       }
-      incr index
     }
-    lassign [lindex $points $best] inst x y
-    lappend walk $inst
-    set points [lreplace $points $best $best]
+    set points [dict get $groups $next]
+    dict unset groups $next
+    while {[llength $points]} {
+      set best [lindex [nearest $points $x $y] 0]
+      lassign [lindex $points $best] inst x y
+      lappend walk $inst
+      set points [lreplace $points $best $best]
+    }
   }
   set keep [expr {[llength $walk] - 1}]
   while {$keep >= 0 && [crosses_domains [lindex $walk $keep] [dict get $chain_clock $chain]]} {
@@ -187,6 +237,8 @@ dict for {chain walk} $order {
   set length [expr {($length + abs($out_x - $x) + abs($out_y - $y)) / double($dbu)}]
   puts $report [format "%-6s %-9s %6d %10.1f  %s / %s" $chain [dict get $chain_clock $chain] \
     [llength $walk] $length [[lindex $walk 0] getName] [[lindex $walk end] getName]]
+  set groups [llength [lsort -unique [lmap inst $walk {clock_group $inst}]]]
+  puts "SCAN chain $chain: [llength $walk] flops under $groups clock gates or ports, [count_hops $walk] hops"
 }
 close $report
 
