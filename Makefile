@@ -33,6 +33,7 @@ include tools/scan_shift/scan_shift.mk
 include tools/reset_x/reset_x.mk
 include tools/flat_timing/flat_timing.mk
 include tools/design_figures/design_figures.mk
+include tools/view_check/view_check.mk
 include tools/handoff/handoff.mk
 
 # CI

@@ -32,7 +32,17 @@ if {$routed} {
 # otherwise count into every arc.
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.sdc
-write_timing_model -library_name ${level}_$corner_role $::env(STAGE_DIR)/${level}_$corner_role.lib
+if {$routed} {
+  set model $::env(STAGE_DIR)/${level}_${corner_role}_model.lib
+  write_timing_model -library_name ${level}_$corner_role $model
+  source $::env(PROJECT_ROOT)/flow/view_ocv.tcl
+} else {
+  # Early views of a placed database are for the top's checks before the
+  # partition is routed, and stay as the model writes them: the OCV measures
+  # take some minutes a corner, which the flow to placement in CI cannot
+  # spare.
+  write_timing_model -library_name ${level}_$corner_role $::env(STAGE_DIR)/${level}_$corner_role.lib
+}
 
 # PHYSICAL VIEW AND PARASITICS
 if {$corner eq "SS"} {

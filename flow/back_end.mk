@@ -56,9 +56,9 @@ final-port: eco-port
 # The top's views of the routed partition, each corner in a session of its
 # own, with the extracted netlist's SPEF beside them.
 views-port: final-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib $(PORT_DIR)/views/mcfe_port.spef,func,SS)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,slow,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/views/mcfe_port.lef $(PORT_DIR)/views/mcfe_port_slow.lib $(PORT_DIR)/views/mcfe_port.spef,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,fast,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/views/mcfe_port_fast.lib,func,FF)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/views,typical,abstract.tcl,$(PORT_DIR)/final/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/views/mcfe_port_typical.lib,func,TT)
 
 # TOP
 cts-top: place-top

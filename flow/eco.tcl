@@ -50,8 +50,6 @@ proc slew_violators {limit} {
 # Drivers of pins over 300 ps, 20 ps under the limit, are swapped. A driver
 # without an LVT twin is left and reported: a tie cell's net needs a tie cell
 # for each load, and a long net needs repeaters, both placed before routing.
-# The limit set here reaches the partitions' input pins too, which their
-# timing views leave unlimited.
 set slew_target 300.0
 set slew_limit 320.0
 set drivers [dict create]
@@ -123,81 +121,6 @@ puts "ECO [llength $remaining] other pins over $slew_limit ps: $remaining"
 
 # HOLD
 source $::env(PROJECT_ROOT)/flow/eco_hold.tcl
-
-# PARTITION INPUT SETUP
-# The partition's timing views leave the SDC's timing derates out of their
-# check arcs (write_timing_model), so their setup times on the partition's
-# inputs lack the 5% OCV inside the partition: the slow view's setup time on
-# axi_rready is 139.2 ps, where the derated path in the partition needs
-# 174.0 ps (run 14). Paths into partition inputs are held here to a setup
-# margin of that size, by in-place LVT swaps on the path, after the hold
-# buffers are in. A swap that breaks hold, at its endpoint or elsewhere, is
-# taken back.
-set view_ocv_margin 35.0
-set partition_inputs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mcfe_port"} continue
-  foreach pin [get_pins -quiet [$inst getName]/* -filter "direction == input"] {
-    lappend partition_inputs $pin
-  }
-}
-set input_swaps 0
-set input_reverted 0
-set input_endpoints {}
-if {[llength $partition_inputs]} {
-  set hold_before_inputs [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set tried {}
-  for {set round 0} {$round < 500} {incr round} {
-    set target ""
-    foreach path [find_timing_paths -path_delay max -to $partition_inputs -slack_max $view_ocv_margin \
-                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      if {$endpoint ni $tried} {
-        set target $path
-        break
-      }
-    }
-    if {$target eq ""} break
-    lappend tried $endpoint
-    set slack_before [get_property $target slack]
-    set swapped_here {}
-    foreach point [get_property $target points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      set twin [lvt_twin $inst]
-      if {$twin eq "" || [lsearch -exact $swapped_here $inst] >= 0} continue
-      lappend swapped_here $inst [[$inst getMaster] getName]
-      replace_cell [$inst getName] $twin
-    }
-    if {![llength $swapped_here]} continue
-    # Hold at the endpoint, and anywhere else the swapped cells reach.
-    set hold_here [get_property [get_pins $endpoint] slack_min]
-    set hold_all [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$hold_here eq ""} { set hold_here inf }
-    if {$hold_all < 0 && $hold_all < $hold_before_inputs} { set hold_here [expr {min($hold_here, $hold_all)}] }
-    if {$hold_here < 0} {
-      foreach {inst master} $swapped_here {
-        replace_cell [$inst getName] $master
-      }
-      incr input_reverted [expr {[llength $swapped_here] / 2}]
-      puts [format "ECO %s: swaps taken back, hold %.1f ps" $endpoint $hold_here]
-      continue
-    }
-    incr input_swaps [expr {[llength $swapped_here] / 2}]
-    set slack_after [get_property [get_pins $endpoint] slack_max]
-    lappend input_endpoints $endpoint
-    puts [format "ECO %s: %d cells to LVT, setup %.1f -> %.1f ps" $endpoint \
-      [expr {[llength $swapped_here] / 2}] $slack_before $slack_after]
-  }
-  set hold_after_inputs [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO partition inputs under a %.0f ps setup margin: %d endpoints, %d cells swapped, %d taken back; WHS %.1f ps before, %.1f ps after" \
-    $view_ocv_margin [llength $tried] $input_swaps $input_reverted $hold_before_inputs $hold_after_inputs]
-  if {$hold_after_inputs < 0 && $hold_after_inputs < $hold_before_inputs} {
-    error "partition input swaps broke hold: WHS [format %.1f $hold_after_inputs] ps"
-  }
-}
 
 global_connect
 write_db $::env(OUTPUT_DB)

@@ -66,9 +66,9 @@ place-port: floorplan-port
 # partition is routed. Each timing view is written in a session of its own
 # corner.
 abstract-port: place-port
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,slow,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port.lef $(PORT_DIR)/place_views/mcfe_port_slow.lib,func,SS)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,fast,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port_fast.lib,func,FF)
-	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,typical,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC),$(PORT_DIR)/place_views/mcfe_port_typical.lib,func,TT)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,slow,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/place_views/mcfe_port.lef $(PORT_DIR)/place_views/mcfe_port_slow.lib,func,SS)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,fast,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/place_views/mcfe_port_fast.lib,func,FF)
+	$(call openroad_stage,mcfe_port,$(PORT_DIR)/place_views,typical,abstract.tcl,$(PORT_DIR)/place/mcfe_port.odb,$(PORT_SDC) $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py,$(PORT_DIR)/place_views/mcfe_port_typical.lib,func,TT)
 
 # TOP
 synth-top:

@@ -16,7 +16,7 @@ TOP_ABSTRACT    := $(HANDOFF_WORK)/mcfe_top/abstract
 # handoff_abstract CORNER ROLE OUTPUTS
 define handoff_abstract
 	$(FLOW_STAGE) $(TOP_ABSTRACT)/$(2).sha256 \
-	  -i $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/flow/open.tcl $(TOP_DIR)/final/mcfe_top.odb \
+	  -i $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/flow/view_ocv.tcl $(FLOW_ROOT)/flow/view_derate.py $(FLOW_ROOT)/flow/open.tcl $(TOP_DIR)/final/mcfe_top.odb \
 	     $(TOP_SDC) $(HANDOFF_BUDGETS) $(PORT_VIEWS) \
 	  -k "$(FLOW_TOOLS)" "threads $(HANDOFF_THREADS)" \
 	  -o $(3) \
