@@ -1,3 +1,6 @@
+# PLANNED REPEATERS
+source $::env(PROJECT_ROOT)/flow/mcfe_top/repeaters.tcl
+
 # ROOT CLOCK GATES
 # Each partition's root gate stands in the spine beside the partition's clk
 # pin, so the gated net is a stub and the top's tree reaches the gate where
@@ -70,6 +73,43 @@ proc clock_plan_after_tree {} {
   move_far_sinks 45.0
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 80
+  estimate_parasitics -placement
+
+  # RING CLOCK PINS
+  # The tree builder hangs the partitions' ring_clk pins two to a leaf, the
+  # pair that face each other across the spine. Where the leaf buffer stood
+  # 34 and 39 um from the pair's row (u_port0 and 7, u_port3 and 4), the
+  # pins read 80 to 93 ps of clock slew at TT, and 83.5 ps routed in run 14,
+  # while the leaves level with their pins gave 40 ps. Each pin now has a
+  # buffer of its own beside it on the spine side, so the leaf drives two
+  # small inputs and the pin sits on a stub.
+  set ring_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round(0.864 * $dbu)}]
+  set index 0
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "mcfe_port"} continue
+    set clock_pin [$partition findITerm ring_clk]
+    set leaf [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $ring_master ring_clk_pin_$index]
+    set net [odb::dbNet_create $block ring_clk_pin_net_$index]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    lassign [$clock_pin getAvgXY] -> pin_x pin_y
+    set box [$partition getBBox]
+    if {[$box xMax] - $pin_x < $pin_x - [$box xMin]} {
+      set x [expr {[$box xMax] + $gap}]
+    } else {
+      set x [expr {[$box xMin] - $gap - [$ring_master getWidth]}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$ring_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "CTS [$buffer getName] beside [$partition getName]/ring_clk, from [$leaf getName]"
+    incr index
+  }
   estimate_parasitics -placement
 
   # TRUNK

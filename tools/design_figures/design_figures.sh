@@ -14,7 +14,7 @@ corners=${FIGURES_CORNERS:-SS FF}
 threads=${FIGURES_THREADS:-2}
 time_limit=${FIGURES_TIMEOUT:-3600}
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/*.txt
+rm -f "$out"/*.log "$out"/*.txt "$out"/*.spef
 
 # SESSIONS
 # One session for each corner, all at once. The first also counts cells and
@@ -24,7 +24,7 @@ for corner in $corners; do
   echo "design figures: $level $corner, log $out/$corner.log"
   env PROJECT_ROOT="$root" LEVEL="$level" INPUT_DB="$database" CORNER="$corner" \
     PORT_VIEWS_DIR="${PORT_VIEWS_DIR:-}" FIGURES_WIRES="${FIGURES_WIRES:-extracted}" \
-    FIGURES_LAYOUT=$layout FIGURES_REPORT="$out/$corner.txt" \
+    FIGURES_CORNERS="$corners" FIGURES_LAYOUT=$layout FIGURES_REPORT="$out/$corner.txt" \
     timeout --foreground "$time_limit" openroad -no_init -no_splash -threads "$threads" -exit "$tools/design_figures.tcl" \
     < /dev/null > "$out/$corner.log" 2>&1 &
   layout=0

@@ -76,6 +76,14 @@ if {$wires eq "extracted"} {
   if {!$routed} { error "$::env(INPUT_DB) has no routed net to extract" }
   define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # The extraction stays in the database, where the timer does not look, so
+  # it is written out and read back. Without this every net was timed with
+  # its pin loads alone.
+  set spef [file rootname $report].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {$wires eq "placement"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -149,8 +157,51 @@ if {[llength $skipped]} {
   puts $out "[llength $skipped] register clock pins without a clock-to-output arc, left out: [lrange $skipped 0 9]"
 }
 
+# PARTITION CLOCK PINS
+# A partition's clk and ring_clk pins belong to no register, so the register
+# clock slew limit of 60 ps at TT is applied to them here. Every block other
+# than the SRAMs is a partition, and its clock pins are those its timing view
+# marks as clocks.
+set clock_pin_limit 60.0
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeregfile* [$master getName]]} continue
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property [$pin liberty_port] is_clock]} { lappend partition_pins $pin }
+  }
+}
+set slow_pins {}
+if {[llength $partition_pins]} {
+  puts $out ""
+  puts $out "PARTITION CLOCK PIN TRANSITION OF $level AT $corner ($wires wires)"
+  puts $out [format "%-20s %8s" pin ps]
+  set rows {}
+  foreach pin $partition_pins {
+    lappend rows [list [get_full_name $pin] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+  }
+  foreach row [lsort -dictionary -index 0 $rows] {
+    puts $out [format "%-20s %8.1f" {*}$row]
+    if {[lindex $row 1] > $clock_pin_limit} { lappend slow_pins $row }
+  }
+  if {$corner eq "TT"} {
+    puts $out [format "limit %.0f ps at TT" $clock_pin_limit]
+  } else {
+    puts $out "judged at TT only"
+  }
+}
+
 # VERDICT
 set faults {}
+if {$corner eq "TT" && [llength $slow_pins]} {
+  set worst [lindex [lsort -real -decreasing -index 1 $slow_pins] 0]
+  lappend faults [format "%d partition clock pins over %.0f ps, worst %s %.1f ps" \
+    [llength $slow_pins] $clock_pin_limit {*}$worst]
+}
+if {$::env(FIGURES_LAYOUT) && [llength $partition_pins] && "TT" ni $::env(FIGURES_CORNERS)} {
+  lappend faults "partition clock pins not judged, no TT session"
+}
 if {$slvt_share > $slvt_limit} { lappend faults [format "SLVT share %.1f%% over %.0f%%" $slvt_share $slvt_limit] }
 if {$wires ne "extracted"} { lappend faults "clock figures on $wires wires, not extracted" }
 puts $out [expr {[llength $faults] ? "RESULT FAIL: [join $faults {, }]" : "RESULT PASS"}]
