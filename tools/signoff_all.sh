@@ -13,6 +13,7 @@ step layout_port make lib final-port views-port
 # at 6.
 step_start signoff_port signoff run signoff/mcfe_port.toml --record -j 6
 step_start layout_top make final-top
+step view_check make view-check
 step_join layout_top signoff_port
 
 # TOP SIGN-OFF BESIDE THE GATE-LEVEL CHECKS
