@@ -35,6 +35,7 @@ include tools/flat_timing/flat_timing.mk
 include tools/design_figures/design_figures.mk
 include tools/view_check/view_check.mk
 include tools/handoff/handoff.mk
+include tools/hold_causes/hold_causes.mk
 
 # CI
 ci:

@@ -62,7 +62,7 @@ views-port: final-port
 
 # TOP
 cts-top: place-top
-	$(call scan_and_tree,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/clock_plan.tcl $(FLOW_ROOT)/flow/mcfe_top/repeaters.tcl)
+	$(call scan_and_tree,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/clock_plan.tcl $(FLOW_ROOT)/flow/mcfe_top/repeaters.tcl $(FLOW_ROOT)/flow/mcfe_top/scan_restitch.tcl)
 
 route-top: cts-top
 	$(call global_and_detail,mcfe_top,$(TOP_DIR),$(TOP_SDC),$(PORT_VIEWS) $(FLOW_ROOT)/flow/mcfe_top/routing.tcl)

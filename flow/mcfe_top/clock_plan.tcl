@@ -229,6 +229,9 @@ proc clock_plan_after_tree {} {
       [$partition getName] $added [root_hold_slack $partition] \
       [fast_arrival [iterm_pin [$partition findITerm clk]]]]
   }
+
+  # SCAN CHAINS BY LEAF
+  uplevel #0 [list source $::env(PROJECT_ROOT)/flow/mcfe_top/scan_restitch.tcl]
 }
 
 # FAR SINKS

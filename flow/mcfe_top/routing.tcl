@@ -15,14 +15,16 @@ set allow_route_violations 1
 # (worst -48.9 ps), so repair runs on the global routes as at the partition.
 set repair_on_global_routes 1
 
-# Run 12 read WHS +3.8 ps on the global routes and -21.0 ps once detailed
-# routing had extracted wires, on 7 endpoints where gated and free branches
-# of the tree meet in u_arbiter. A wider margin here does not serve: at
-# 40 ps, 7,428 endpoints came under repair, and at 20 ps 4,085, and neither
-# had finished after 20 minutes, since each buffer retimes the design on
-# global-route parasitics. Hold stays at the 15 ps margin, and the few
-# endpoints that detailed routing breaks are left to the ECO stage. The one
-# slew miss left after run 12's ECO (323 ps on a scan net from a flop with
-# no stronger twin) is met by repairing slew to a 20% margin here.
+# Detailed routing takes its hold from the partitions' inputs. Between run
+# 14's global and extracted routes, 1,996 of the 2,016 AXI inputs lost more
+# than 10 ps (median 26 ps, worst 42 ps), and so did 929 other partition
+# inputs, against 16 of the 5,035 scan paths and 114 of the 5,022 register D
+# pins. A margin that covered the inputs would take in nearly every scan
+# path as well, since QN to SI hold slack is 15 to 25 ps even on one leaf
+# net. At 25 ps, with the chains stitched by clock gate, 5,020 endpoints
+# came under repair and it had not finished after 19 minutes, so hold stays
+# at 15 ps and the inputs that routing breaks are left to the ECO stage. The
+# one slew miss left after run 12's ECO (323 ps on a scan net from a flop
+# with no stronger twin) is met by repairing slew to a 20% margin here.
 set global_route_hold_margin 15
 set global_route_slew_margin 20
