@@ -289,6 +289,7 @@ package mcfe_model_pkg;
     int         r_beats[PORTS];
     int         b_count[PORTS];
     longint     max_read_latency;
+    int         early_tag_reuses[PORTS]; // read tags sent again while beats of their last line wait on R
     Segment     issue_log[$];
     bit         keep_log;
     longint     cmd_hold_cycle;          // last cycle the controller held a command back
@@ -299,6 +300,7 @@ package mcfe_model_pkg;
       errors = 0;
       first_error = "";
       max_read_latency = 0;
+      foreach (early_tag_reuses[port]) early_tag_reuses[port] = 0;
       cmd_hold_cycle = -1;
     endfunction
 
@@ -515,9 +517,17 @@ package mcfe_model_pkg;
             if (b_pending[line].size() == 0) b_pending.delete(line);
           end
         end else begin
-          if (tag_owner[tag] != null && tag_owner[tag].beats_returned < tag_owner[tag].beats())
-            fail($sformatf("read tag %h reused by %s while line %h of %s has not returned", tag,
-                           segment.burst.describe(), tag_owner[tag].line, tag_owner[tag].burst.describe()));
+          // The slot and tag are free once the last beat is read from the macros, with up to three beats
+          // of the line still waiting for rready at the SRAM output and in the R slice.
+          if (tag_owner[tag] != null) begin
+            int waiting;
+            waiting = tag_owner[tag].beats() - tag_owner[tag].beats_returned;
+            if (waiting > 3)
+              fail($sformatf("read tag %h reused by %s while %0d beats of line %h of %s have not returned", tag,
+                             segment.burst.describe(), waiting, tag_owner[tag].line, tag_owner[tag].burst.describe()));
+            else if (waiting > 0)
+              early_tag_reuses[port]++;
+          end
           tag_owner[tag] = segment;
           if (segment.index == 0) begin
             segment.burst.latency = int'(valid_start - segment.burst.accept_cycle);

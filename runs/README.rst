@@ -47,6 +47,13 @@ run stage reached                level        WNS func   TNS func   hold     ove
 15  ECO margin on partition      mcfe_top     +34.0 ps   0          +0.3 ps  0          0     0.1438 mm2    10_top_signoff.rst
     inputs; top SIGNOFF PASS                                        (FF)                      die, 75.6%
     and all our checks pass
+16  global route, outline        mcfe_port,   +0.8 ps /  0          +12.1 ps 0          n/a   12,178 um2 /  11_outline.rst
+    trials (own STA)             mcfe_top     +2.0 ps               / +10.2                   0.1342 mm2
+17  ``make signoff`` at the new  mcfe_port,   see        see        see      0          see   12,057 um2    11_outline.rst
+    outline, R and B slices      mcfe_top     record     record     record              text
+18  tree and global route        mcfe_top     +4.7 ps    0          +11.3 ps 0          n/a   0.1438 mm2    13_top_plan.rst
+    trials of the top's plan                  (own STA)                                       die
+    and scan order
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated

@@ -31,7 +31,12 @@ module mcfe_axi_master #(
   input  logic [1:0]   rresp,
   input  logic         rlast,
   input  logic         rvalid,
-  output logic         rready
+  output logic         rready,
+  input  int           rready_high,    // ready pattern in runs of high and low cycles,
+  input  int           rready_low,     // a low run of 0 draws ready at random
+  input  int           bready_high,
+  input  int           bready_low,
+  output int           steady_lines    // lines judged for back-to-back beats
 );
 
   import mcfe_model_pkg::*;
@@ -52,8 +57,17 @@ module mcfe_axi_master #(
   logic [5:0]   r_held_id = '0;
   logic [127:0] r_held_data = '0;
   logic         r_held_last = 1'b0;
+  logic [1:0]   r_held_resp = '0;
   logic         b_stalled = 1'b0;
   logic [5:0]   b_held_id = '0;
+  logic [1:0]   b_held_resp = '0;
+
+  // R beats per burst and per line
+  int           r_lengths[IDS][$];   // arlen + 1 of each open burst
+  int           r_counts[IDS];
+  bit           r_line_open = 1'b0;
+  bit           r_line_steady = 1'b0;
+  bit [5:0]     r_line_id = '0;
 
   assign awvalid = aw_valid_q & rst_n;
   assign wvalid = w_valid_q & rst_n;
@@ -67,6 +81,11 @@ module mcfe_axi_master #(
     return !control.random.percent(control.gap_percent);
   endfunction
 
+  function automatic bit ready_pattern(int high, int low, int percent, MasterControl control);
+    if (low == 0) return control.random.percent(percent);
+    return (cycle + longint'(PORT * 13)) % longint'(high + low) < longint'(high);
+  endfunction
+
   function automatic bit w_allowed(Burst burst, MasterControl control);
     if (burst.w_after != null && !burst.w_after.done) return 1'b0;
     if (burst.w_pause >= 0 && burst.w_sent >= burst.w_pause && !burst.w_release) return 1'b0;
@@ -75,6 +94,8 @@ module mcfe_axi_master #(
 
   always @(posedge clk) begin
     MasterControl control;
+    Burst head;
+    bit line_end;
     control = masters[PORT];
 
     // Clock edges can come before the bench's initial block has built the controls
@@ -95,6 +116,9 @@ module mcfe_axi_master #(
       w_bursts.delete();
       control.aw_queue.delete();
       control.ar_queue.delete();
+      foreach (r_lengths[id]) r_lengths[id].delete();
+      foreach (r_counts[id]) r_counts[id] = 0;
+      r_line_open = 1'b0;
     end else begin
 
       // ADDRESS READIES WHILE FORBIDDEN
@@ -136,6 +160,7 @@ module mcfe_axi_master #(
 
       // READ ADDRESS
       if (ar_valid_q && arready) begin
+        r_lengths[arid].push_back(int'(arlen) + 1);
         board.accept(ar_burst, board.cycle);
         ar_burst = null;
         ar_valid_q <= 1'b0;
@@ -151,22 +176,62 @@ module mcfe_axi_master #(
       end
 
       // READ DATA
-      if (r_stalled && (!rvalid || rid != r_held_id || rdata != r_held_data || rlast != r_held_last))
+      if (r_stalled && (!rvalid || rid != r_held_id || rdata != r_held_data || rlast != r_held_last ||
+                        rresp != r_held_resp))
         board.fail($sformatf("port %0d changed or dropped an R beat that was not taken", PORT));
-      if (rvalid && r_ready_q) board.r_beat(PORT, rid, rdata, rlast, rresp);
+
+      // Once a line has started, every cycle of rready high must carry its next beat.
+      if (r_line_open && !r_ready_q) r_line_steady = 1'b0;
+      if (r_line_open && r_line_steady && !rvalid) begin
+        board.fail($sformatf("port %0d paused a line of ID %0d while rready was held high", PORT, r_line_id));
+        r_line_steady = 1'b0;
+      end
+
+      if (rvalid && r_ready_q) begin
+
+        // burst length
+        if (r_lengths[rid].size() == 0) begin
+          board.fail($sformatf("port %0d R beat of ID %0d with no burst of that ID open", PORT, rid));
+        end else begin
+          r_counts[rid]++;
+          if (rlast != (r_counts[rid] == r_lengths[rid][0]))
+            board.fail($sformatf("port %0d ID %0d rlast %0d on R beat %0d of a burst with arlen + 1 = %0d", PORT, rid,
+                                 rlast, r_counts[rid], r_lengths[rid][0]));
+          if (rlast || r_counts[rid] == r_lengths[rid][0]) begin
+            void'(r_lengths[rid].pop_front());
+            r_counts[rid] = 0;
+          end
+        end
+
+        // line boundaries
+        line_end = 1'b1;
+        if (board.read_order[PORT][rid].size() > 0) begin
+          head = board.read_order[PORT][rid][0];
+          if (head.r_received < head.length)
+            line_end = (head.r_received == head.segments[head.beat_segment[head.r_received]].last_beat);
+        end
+        if (!r_line_open) r_line_steady = 1'b1;
+        else if (line_end && r_line_steady) steady_lines++;
+        r_line_open = !line_end;
+        r_line_id = rid;
+
+        board.r_beat(PORT, rid, rdata, rlast, rresp);
+      end
       r_stalled <= rvalid && !r_ready_q;
       r_held_id <= rid;
       r_held_data <= rdata;
       r_held_last <= rlast;
-      r_ready_q <= control.random.percent(control.rready_percent);
+      r_held_resp <= rresp;
+      r_ready_q <= ready_pattern(rready_high, rready_low, control.rready_percent, control);
 
       // WRITE RESPONSE
-      if (b_stalled && (!bvalid || bid != b_held_id))
+      if (b_stalled && (!bvalid || bid != b_held_id || bresp != b_held_resp))
         board.fail($sformatf("port %0d changed or dropped a B that was not taken", PORT));
       if (bvalid && b_ready_q) board.b_response(PORT, bid, bresp);
       b_stalled <= bvalid && !b_ready_q;
       b_held_id <= bid;
-      b_ready_q <= control.random.percent(control.bready_percent);
+      b_held_resp <= bresp;
+      b_ready_q <= ready_pattern(bready_high, bready_low, control.bready_percent, control);
     end
     control.presented = int'(aw_burst != null) + int'(ar_burst != null);
   end
@@ -185,6 +250,7 @@ module mcfe_axi_master #(
     arlen = '0;
     arsize = '0;
     arburst = '0;
+    steady_lines = 0;
   end
 
 endmodule

@@ -88,6 +88,11 @@ module mcfe_tb;
   logic         rlast [PORTS];
   logic         rvalid [PORTS];
   logic         rready [PORTS];
+  int           rready_high [PORTS] = '{default: 1};
+  int           rready_low [PORTS] = '{default: 0};
+  int           bready_high [PORTS] = '{default: 1};
+  int           bready_low [PORTS] = '{default: 0};
+  int           steady_lines [PORTS];
 
   // DRAM CONTROLLER
   logic         dram_cmd_valid;
@@ -195,7 +200,12 @@ module mcfe_tb;
       .rresp   (rresp[port]),
       .rlast   (rlast[port]),
       .rvalid  (rvalid[port]),
-      .rready  (rready[port])
+      .rready  (rready[port]),
+      .rready_high  (rready_high[port]),
+      .rready_low   (rready_low[port]),
+      .bready_high  (bready_high[port]),
+      .bready_low   (bready_low[port]),
+      .steady_lines (steady_lines[port])
     );
   end
 
@@ -891,6 +901,10 @@ module mcfe_tb;
   task automatic test_idle();
     Burst wake_read;
     Burst wake_write;
+    Burst held_write;
+    Burst held_read;
+    Burst spell[$];
+    Burst again[$];
     ring_write(TOP, IDLE_GATE, 16'd16);
     update(TOP);
     feed_depth = 2;
@@ -919,6 +933,37 @@ module mcfe_tb;
     wait_done(wake_write, 400, "write to a stopped port");
     $display("idle: wake read issued %0d cycles after its AR", wake_read.latency);
     wait_quiet(1000, "wake traffic");
+
+    // responses held past the idle gate
+    // A port that owes a B or an R beat is not idle, so its clock keeps running and the response is taken once.
+    masters[0].bready_percent = 0;
+    masters[2].rready_percent = 0;
+    held_write = write(0, 6'd1, at(8, 3, 4), 4, 4);
+    held_read = read(2, 6'd1, at(8, 3, 5), 4, 4);
+    step(300);
+    masters[0].bready_percent = 100;
+    masters[2].rready_percent = 100;
+    wait_done(held_write, 400, "write whose B was held past the idle gate");
+    wait_done(held_read, 400, "read whose R was held past the idle gate");
+    wait_quiet(1000, "responses held past the idle gate");
+
+    // idle count restarted by traffic
+    // After an idle spell shorter than IDLE_GATE and one more read, every port must stay awake for
+    // IDLE_GATE cycles again, with arready high.
+    ring_write(TOP, IDLE_GATE, 16'd256);
+    update(TOP);
+    foreach (masters[port]) spell.push_back(read(port, 6'd1, at(9, port, 1), 4, 4));
+    foreach (spell[index]) wait_done(spell[index], 400, "read before a short idle spell");
+    step(200);
+    foreach (masters[port]) again.push_back(read(port, 6'd1, at(9, port, 2), 4, 4));
+    foreach (again[index]) wait_done(again[index], 400, "read after a short idle spell");
+    for (int count = 0; count < 200 && board.errors == 0; count++) begin
+      @(posedge clk);
+      for (int port = 0; port < PORTS; port++)
+        if (!arready[port]) board.fail($sformatf("port %0d dropped arready %0d cycles after its last read, IDLE_GATE 256", port,
+                                                 board.cycle - again[port].done_cycle));
+    end
+    wait_port_status(16'h00ff, 16'hffff, "every port idle with its clock stopped after the short spell");
   endtask
 
   // CORE RESET
@@ -1141,6 +1186,70 @@ module mcfe_tb;
     end
   endtask
 
+  // READY PATTERNS
+
+  // High and low runs of rready and bready, where a low run of 0 draws ready at random.
+  // The long stall has a short high run, so that rready often drops with beats of a freed read slot
+  // still in the R slice and the slot's tag can go out again before they are taken.
+  localparam int PATTERNS = 5;
+  localparam int PATTERN_HIGH [PATTERNS] = '{1, 20, 1, 1, 1};
+  localparam int PATTERN_LOW [PATTERNS] = '{0, 300, 6, 1, 0};
+  localparam int PATTERN_PERCENT [PATTERNS] = '{100, 100, 100, 100, 50};
+  localparam int ROUND_CYCLES = 3000;
+
+  task automatic set_readies(input int port, input int r_pattern, input int b_pattern);
+    rready_high[port] = PATTERN_HIGH[r_pattern];
+    rready_low[port] = PATTERN_LOW[r_pattern];
+    masters[port].rready_percent = PATTERN_PERCENT[r_pattern];
+    bready_high[port] = PATTERN_HIGH[b_pattern];
+    bready_low[port] = PATTERN_LOW[b_pattern];
+    masters[port].bready_percent = PATTERN_PERCENT[b_pattern];
+  endtask
+
+  // Every port takes each pattern in turn, so that all five run side by side in every round.
+  task automatic test_ready_patterns();
+    int lines_before;
+    int lines_judged;
+    wait_quiet(8000, "traffic before the ready patterns");
+    lines_before = steady_lines.sum();
+    dram.reorder = 1'b1;
+    dram.rd_gap_percent = 10;
+    feed_depth = 4;
+    feed_write_percent = 40;
+    for (int round = 0; round < PATTERNS; round++) begin
+      int beats;
+      int responses;
+      int early[PORTS];
+      int early_all;
+      int early_stalled;
+      beats = board.r_beats.sum();
+      responses = board.b_count.sum();
+      early = board.early_tag_reuses;
+      for (int port = 0; port < PORTS; port++)
+        set_readies(port, (port + round) % PATTERNS, (port + round + 2) % PATTERNS);
+      feed_narrow = round[0];
+      feeding = 1'b1;
+      step(ROUND_CYCLES);
+      feeding = 1'b0;
+      wait_quiet(12000, $sformatf("ready patterns round %0d", round));
+      early_all = 0;
+      early_stalled = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        early_all += board.early_tag_reuses[port] - early[port];
+        if ((port + round) % PATTERNS == 1) early_stalled += board.early_tag_reuses[port] - early[port];
+      end
+      $display("ready_patterns: round %0d, %0d R beats, %0d B responses, %0d read tags sent again with beats waiting, %0d of them in a long stall",
+               round, board.r_beats.sum() - beats, board.b_count.sum() - responses, early_all, early_stalled);
+    end
+
+    // Every burst is answered, so no beat or response may follow.
+    for (int port = 0; port < PORTS; port++) set_readies(port, 0, 0);
+    step(200);
+    lines_judged = steady_lines.sum() - lines_before;
+    $display("ready_patterns: %0d lines of two or more beats returned under a steady rready", lines_judged);
+    if (lines_judged == 0) board.fail("no line of two or more beats was returned under a steady rready");
+  endtask
+
   // ORDERING
 
   task automatic test_ordering();
@@ -1257,6 +1366,107 @@ module mcfe_tb;
     queue_write(TOP, THROTTLE_ENABLE, 16'h0000);
     ring_flush();
     update(TOP);
+
+    urgent_reads_behind_writes(3);
+  endtask
+
+  // URGENT READS BEHIND WRITES OF THEIR LINE
+  // Reads on this port turn urgent after one unit and writes never do, so a read that the same-line
+  // block fails to hold overtakes the write it must follow.
+  task automatic urgent_reads_behind_writes(input int port);
+    queue_write(port + 1, PORT_TYPE, 16'd1);
+    queue_write(port + 1, READ_TIMEOUT, 16'd1);
+    queue_write(port + 1, WRITE_TIMEOUT, 16'd255);
+    ring_flush();
+    update(port + 1);
+    for (int depth = 0; depth <= 20; depth += 2) urgent_read_behind_copy(port, depth);
+    urgent_read_behind_two_writes(port);
+    queue_write(port + 1, PORT_TYPE, 16'd2);
+    queue_write(port + 1, READ_TIMEOUT, 16'd16);
+    queue_write(port + 1, WRITE_TIMEOUT, 16'd16);
+    ring_flush();
+    update(port + 1);
+  endtask
+
+  // The command path is filled first, then the given number of reads is queued ahead.
+  task automatic hold_reads_ahead(input int port, input int depth, input int row);
+    Burst ahead[$];
+    dram.cmd_stall = 1'b1;
+    for (int index = 0; index < 3; index++) ahead.push_back(read(port, 6'd0, at(row, index, 0), 4, 4));
+    wait_accepted(ahead, 200, "reads that fill the command path");
+    step(20);
+    for (int index = 0; index < depth; index++) ahead.push_back(read(port, 6'd0, at(row + 1 + index / 16, index % 16, 1), 4, 4));
+    wait_accepted(ahead, 400, "reads queued ahead of the urgent read");
+  endtask
+
+  // The copy's read is queued outside the line's order. The read taken after the last W beat must still
+  // wait for the write. Two reads of other lines queued behind the copy keep urgent work ahead of the
+  // write when the copy leaves, and the depth moves the requests to other queue entries.
+  task automatic urgent_read_behind_copy(input int port, input int depth);
+    bit [31:0] target;
+    bit [511:0] expected;
+    Burst written;
+    Burst copy_read;
+    Burst between[$];
+    Burst later;
+    hold_reads_ahead(port, depth, 3700 + 2 * depth);
+    target = at(3900 + depth, 7, 5);
+    expected = board.line_value(line_of(target));
+    written = write(port, 6'd1, target, 4, 4);
+    written.w_pause = 0;
+    while (!written.accepted) @(posedge clk);
+    step(8);
+    copy_read = read(port, 6'd2, target, 4, 4);
+    while (!copy_read.accepted) @(posedge clk);
+    for (int index = 0; index < 2; index++) between.push_back(read(port, 6'd0, at(3760 + depth, 8 + index, 2), 4, 4));
+    wait_accepted(between, 200, "reads queued behind the copy's read");
+    step(8);
+    written.w_release = 1'b1;
+    while (written.w_sent < 4) @(posedge clk);
+    later = read(port, 6'd3, target, 4, 4);
+    while (!later.accepted) @(posedge clk);
+    step(80);
+    dram.cmd_stall = 1'b0;
+    wait_done(later, 2000, "urgent read behind a copy's write");
+    wait_quiet(2000, "urgent read behind a copy's write");
+    for (int index = 0; index < 64; index++)
+      if (written.segments[0].strobe[index]) expected[index*8 +: 8] = written.segments[0].data[index*8 +: 8];
+    if ({later.rdata[3], later.rdata[2], later.rdata[1], later.rdata[0]} != expected)
+      board.fail($sformatf("with %0d reads queued ahead, an urgent read taken after the last W beat of a copy's write returned older data",
+                           depth));
+  endtask
+
+  // The first write waits deep in the queue. A few reads then leave, so that the second write of the line
+  // and the read behind it take entries the reads have freed.
+  task automatic urgent_read_behind_two_writes(input int port);
+    bit [31:0] target;
+    bit [511:0] expected;
+    Burst first;
+    Burst second;
+    Burst later;
+    hold_reads_ahead(port, 16, 3800);
+    target = at(3950, 7, 6);
+    expected = board.line_value(line_of(target));
+    first = write(port, 6'd1, target, 4, 4);
+    while (first.w_sent < 4) @(posedge clk);
+    step(8);
+    dram.cmd_stall = 1'b0;
+    step(24);
+    dram.cmd_stall = 1'b1;
+    second = write(port, 6'd2, target, 4, 4);
+    while (second.w_sent < 4) @(posedge clk);
+    later = read(port, 6'd3, target, 4, 4);
+    while (!later.accepted) @(posedge clk);
+    step(80);
+    dram.cmd_stall = 1'b0;
+    wait_done(later, 2000, "urgent read behind two writes of its line");
+    wait_quiet(2000, "urgent read behind two writes of its line");
+    for (int index = 0; index < 64; index++) begin
+      if (first.segments[0].strobe[index]) expected[index*8 +: 8] = first.segments[0].data[index*8 +: 8];
+      if (second.segments[0].strobe[index]) expected[index*8 +: 8] = second.segments[0].data[index*8 +: 8];
+    end
+    if ({later.rdata[3], later.rdata[2], later.rdata[1], later.rdata[0]} != expected)
+      board.fail("an urgent read taken after the last W beat of two writes of its line did not return the second write");
   endtask
 
   // READ BEHIND A WRITE AND AN OLDER READ OF ITS LINE
@@ -2163,7 +2373,11 @@ module mcfe_tb;
       "idle": test_idle();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_ready_patterns();
+      end
+      "ready_patterns": test_ready_patterns();
       "ordering": test_ordering();
       "disable": test_disable();
       "qos": test_qos();
