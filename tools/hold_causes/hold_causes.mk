@@ -18,7 +18,7 @@ endef
 hold-causes:
 	$(call hold_causes,$(HOLD_CAUSES_BUILD)/cts/$(HOLD_CAUSES_LEVEL).odb,$(HOLD_CAUSES_BUILD)/cts/4_1_scan.odb,$(HOLD_CAUSES_DIR)/$(HOLD_CAUSES_LEVEL)/tree.txt)
 	$(call hold_causes,$(HOLD_CAUSES_BUILD)/route/5_1_global_route.odb,$(HOLD_CAUSES_BUILD)/cts/$(HOLD_CAUSES_LEVEL).odb,$(HOLD_CAUSES_DIR)/$(HOLD_CAUSES_LEVEL)/global_route.txt)
-	$(call hold_causes,$(HOLD_CAUSES_BUILD)/eco/5_5_eco.odb,$(HOLD_CAUSES_BUILD)/route/5_4_rails.odb,$(HOLD_CAUSES_DIR)/$(HOLD_CAUSES_LEVEL)/eco.txt)
+	$(call hold_causes,$(HOLD_CAUSES_BUILD)/eco/5_5_eco.odb,$(HOLD_CAUSES_BUILD)/route/$(HOLD_CAUSES_LEVEL).odb,$(HOLD_CAUSES_DIR)/$(HOLD_CAUSES_LEVEL)/eco.txt)
 
 # A copy of the tree's database with one hold buffer's output left open must
 # fail, as must a database that is not there.
