@@ -12,7 +12,10 @@ the specification (*Polyhalite-MCFE specification*).
 These notes are for the engineer who places the block in the SoC. Unless a
 row or sentence names another run, physical figures come from the top's
 layout of run 15 and the partition's layout of run 10 (``runs/``), which are
-the layouts of the hand-off views below.
+the layouts of the hand-off views below. The layouts of runs 17 and 19 are
+smaller: the partition is 129.816 by 92.88 um and the block 308.448 by
+408.24 um, with the same pin sides and layers. The pin positions and
+figures below have not yet been read from those layouts.
 
 Placement and pins
 ------------------

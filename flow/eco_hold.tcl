@@ -101,6 +101,40 @@ if {$hold_before < 0} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# HOLD LEFT BY REPAIR
+# repair_timing leaves an endpoint when a buffer on its net would cost
+# another load its setup (RSZ-0064): in run 17 the AXI valid pins of a
+# partition, whose nets also reach the wake-up registers in the spine. Such a
+# partition input gets an LVT buffer of its own, in front of that pin alone,
+# while its setup keeps 30 ps. An RVT BUFx2 there gave 16.6 ps of hold at FF
+# but took 39 ps of setup at SS, from a pin with 41.9 ps. The timer's path
+# ends go stale once the netlist changes, so the pins are named first.
+set pin_buffer BUFx2_ASAP7_75t_L
+set pin_buffers 0
+set left_pins {}
+if {$hold_before < 0} {
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend left_pins [get_full_name [get_property $path endpoint]]
+  }
+}
+foreach name $left_pins {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] -> x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set count 0} {$count < 3} {incr count} {
+    set hold [get_property [get_pins $name] slack_min]
+    set setup [get_property [get_pins $name] slack_max]
+    if {$hold >= $hold_margin || $setup < 30.0} break
+    insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_pin_[incr pin_buffers]
+  }
+  puts [format "ECO %s: %d pin buffers, hold %.1f ps, setup %.1f ps" $name $count \
+    [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+}
+
 # NEW CELLS
 set buffers {}
 set buffer_masters [dict create]

@@ -97,7 +97,6 @@ sources.VDD = [
   ["M9", 33.64, 269.0], ["M9", 33.64, 272.0], ["M9", 33.64, 275.0], ["M9", 33.64, 278.0], ["M9", 33.64, 281.0],
   ["M9", 33.64, 319.0], ["M9", 33.64, 322.0], ["M9", 33.64, 325.0], ["M9", 33.64, 328.0], ["M9", 33.64, 331.0],
   ["M9", 33.64, 369.0], ["M9", 33.64, 372.0], ["M9", 33.64, 375.0], ["M9", 33.64, 378.0], ["M9", 33.64, 381.0],
-  ["M9", 33.64, 419.0], ["M9", 33.64, 422.0], ["M9", 33.64, 425.0], ["M9", 33.64, 428.0], ["M9", 33.64, 431.0],
   ["M9", 83.64, 19.0], ["M9", 83.64, 22.0], ["M9", 83.64, 25.0], ["M9", 83.64, 28.0], ["M9", 83.64, 31.0],
   ["M9", 83.64, 69.0], ["M9", 83.64, 72.0], ["M9", 83.64, 75.0], ["M9", 83.64, 78.0], ["M9", 83.64, 81.0],
   ["M9", 83.64, 119.0], ["M9", 83.64, 122.0], ["M9", 83.64, 125.0], ["M9", 83.64, 128.0], ["M9", 83.64, 131.0],
@@ -106,7 +105,6 @@ sources.VDD = [
   ["M9", 83.64, 269.0], ["M9", 83.64, 272.0], ["M9", 83.64, 275.0], ["M9", 83.64, 278.0], ["M9", 83.64, 281.0],
   ["M9", 83.64, 319.0], ["M9", 83.64, 322.0], ["M9", 83.64, 325.0], ["M9", 83.64, 328.0], ["M9", 83.64, 331.0],
   ["M9", 83.64, 369.0], ["M9", 83.64, 372.0], ["M9", 83.64, 375.0], ["M9", 83.64, 378.0], ["M9", 83.64, 381.0],
-  ["M9", 83.64, 419.0], ["M9", 83.64, 422.0], ["M9", 83.64, 425.0], ["M9", 83.64, 428.0], ["M9", 83.64, 431.0],
   ["M9", 133.64, 19.0], ["M9", 133.64, 22.0], ["M9", 133.64, 25.0], ["M9", 133.64, 28.0], ["M9", 133.64, 31.0],
   ["M9", 133.64, 69.0], ["M9", 133.64, 72.0], ["M9", 133.64, 75.0], ["M9", 133.64, 78.0], ["M9", 133.64, 81.0],
   ["M9", 133.64, 119.0], ["M9", 133.64, 122.0], ["M9", 133.64, 125.0], ["M9", 133.64, 128.0], ["M9", 133.64, 131.0],
@@ -115,7 +113,6 @@ sources.VDD = [
   ["M9", 133.64, 269.0], ["M9", 133.64, 272.0], ["M9", 133.64, 275.0], ["M9", 133.64, 278.0], ["M9", 133.64, 281.0],
   ["M9", 133.64, 319.0], ["M9", 133.64, 322.0], ["M9", 133.64, 325.0], ["M9", 133.64, 328.0], ["M9", 133.64, 331.0],
   ["M9", 133.64, 369.0], ["M9", 133.64, 372.0], ["M9", 133.64, 375.0], ["M9", 133.64, 378.0], ["M9", 133.64, 381.0],
-  ["M9", 133.64, 419.0], ["M9", 133.64, 422.0], ["M9", 133.64, 425.0], ["M9", 133.64, 428.0], ["M9", 133.64, 431.0],
   ["M9", 183.64, 19.0], ["M9", 183.64, 22.0], ["M9", 183.64, 25.0], ["M9", 183.64, 28.0], ["M9", 183.64, 31.0],
   ["M9", 183.64, 69.0], ["M9", 183.64, 72.0], ["M9", 183.64, 75.0], ["M9", 183.64, 78.0], ["M9", 183.64, 81.0],
   ["M9", 183.64, 119.0], ["M9", 183.64, 122.0], ["M9", 183.64, 125.0], ["M9", 183.64, 128.0], ["M9", 183.64, 131.0],
@@ -124,7 +121,6 @@ sources.VDD = [
   ["M9", 183.64, 269.0], ["M9", 183.64, 272.0], ["M9", 183.64, 275.0], ["M9", 183.64, 278.0], ["M9", 183.64, 281.0],
   ["M9", 183.64, 319.0], ["M9", 183.64, 322.0], ["M9", 183.64, 325.0], ["M9", 183.64, 328.0], ["M9", 183.64, 331.0],
   ["M9", 183.64, 369.0], ["M9", 183.64, 372.0], ["M9", 183.64, 375.0], ["M9", 183.64, 378.0], ["M9", 183.64, 381.0],
-  ["M9", 183.64, 419.0], ["M9", 183.64, 422.0], ["M9", 183.64, 425.0], ["M9", 183.64, 428.0], ["M9", 183.64, 431.0],
   ["M9", 233.64, 19.0], ["M9", 233.64, 22.0], ["M9", 233.64, 25.0], ["M9", 233.64, 28.0], ["M9", 233.64, 31.0],
   ["M9", 233.64, 69.0], ["M9", 233.64, 72.0], ["M9", 233.64, 75.0], ["M9", 233.64, 78.0], ["M9", 233.64, 81.0],
   ["M9", 233.64, 119.0], ["M9", 233.64, 122.0], ["M9", 233.64, 125.0], ["M9", 233.64, 128.0], ["M9", 233.64, 131.0],
@@ -133,7 +129,6 @@ sources.VDD = [
   ["M9", 233.64, 269.0], ["M9", 233.64, 272.0], ["M9", 233.64, 275.0], ["M9", 233.64, 278.0], ["M9", 233.64, 281.0],
   ["M9", 233.64, 319.0], ["M9", 233.64, 322.0], ["M9", 233.64, 325.0], ["M9", 233.64, 328.0], ["M9", 233.64, 331.0],
   ["M9", 233.64, 369.0], ["M9", 233.64, 372.0], ["M9", 233.64, 375.0], ["M9", 233.64, 378.0], ["M9", 233.64, 381.0],
-  ["M9", 233.64, 419.0], ["M9", 233.64, 422.0], ["M9", 233.64, 425.0], ["M9", 233.64, 428.0], ["M9", 233.64, 431.0],
   ["M9", 283.64, 19.0], ["M9", 283.64, 22.0], ["M9", 283.64, 25.0], ["M9", 283.64, 28.0], ["M9", 283.64, 31.0],
   ["M9", 283.64, 69.0], ["M9", 283.64, 72.0], ["M9", 283.64, 75.0], ["M9", 283.64, 78.0], ["M9", 283.64, 81.0],
   ["M9", 283.64, 119.0], ["M9", 283.64, 122.0], ["M9", 283.64, 125.0], ["M9", 283.64, 128.0], ["M9", 283.64, 131.0],
@@ -142,7 +137,6 @@ sources.VDD = [
   ["M9", 283.64, 269.0], ["M9", 283.64, 272.0], ["M9", 283.64, 275.0], ["M9", 283.64, 278.0], ["M9", 283.64, 281.0],
   ["M9", 283.64, 319.0], ["M9", 283.64, 322.0], ["M9", 283.64, 325.0], ["M9", 283.64, 328.0], ["M9", 283.64, 331.0],
   ["M9", 283.64, 369.0], ["M9", 283.64, 372.0], ["M9", 283.64, 375.0], ["M9", 283.64, 378.0], ["M9", 283.64, 381.0],
-  ["M9", 283.64, 419.0], ["M9", 283.64, 422.0], ["M9", 283.64, 425.0], ["M9", 283.64, 428.0], ["M9", 283.64, 431.0],
 ]
 sources.VSS = [
   ["M9", 55.44, 44.0], ["M9", 55.44, 47.0], ["M9", 55.44, 50.0], ["M9", 55.44, 53.0], ["M9", 55.44, 56.0],

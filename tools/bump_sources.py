@@ -4,8 +4,8 @@
 # strap of its net below it, taken as five points over 12 um of the strap.
 # The strap centres follow flow/mcfe_top/power_grid.tcl (M9 pairs every
 # 12.5 um), as its grid stage drew them.
-DIE_WIDTH = 323.136
-DIE_HEIGHT = 444.96
+DIE_WIDTH = 308.448
+DIE_HEIGHT = 408.24
 PITCH = 50.0
 VDD_STRAP = 8.64
 VSS_STRAP = 5.44
