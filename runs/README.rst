@@ -49,11 +49,17 @@ run stage reached                level        WNS func   TNS func   hold     ove
     and all our checks pass
 16  global route, outline        mcfe_port,   +0.8 ps /  0          +12.1 ps 0          n/a   12,178 um2 /  11_outline.rst
     trials (own STA)             mcfe_top     +2.0 ps               / +10.2                   0.1342 mm2
-17  ``make signoff`` at the new  mcfe_port,   see        see        see      0          see   12,057 um2    11_outline.rst
-    outline, R and B slices      mcfe_top     record     record     record              text
+17  ``make signoff`` at the new  mcfe_port    +1.1 ps    0          +10.8 ps 0          0     12,057 um2    11_outline.rst
+    outline, R and B slices:                                        (FF)                      die, 53.8%
+    partition SIGNOFF PASS
+17  same run: top FAIL (hold,    mcfe_top     +14.9 ps   0          -5.7 ps  0          0     0.1259 mm2    14_new_outline_signoff.rst
+    IR feed points)                                                 (FF)                      die, 80.6%
 18  tree and global route        mcfe_top     +4.7 ps    0          +11.3 ps 0          n/a   0.1438 mm2    13_top_plan.rst
     trials of the top's plan                  (own STA)                                       die
     and scan order
+19  top ECO with pin buffers:    mcfe_top     +11.2 ps   0          +0.8 ps  0          0     0.1259 mm2    14_new_outline_signoff.rst
+    top SIGNOFF PASS; flat                                          (FF)                      die, 80.6%
+    timing FAIL (hold -0.4 ps)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated
@@ -61,16 +67,23 @@ clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` last wrote: run 15's for the top and
-run 14's for the partition (its earlier versions in git hold runs 10, 11, 13
-and 14). Pictures of
-the placed and routed levels are in ``pictures/``: ``mcfe_port_final.png``
-(the layout of runs 8 and 10, which differ only in nine cells' threshold),
-``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png`` (run 12),
-``mcfe_top_final_run13.png`` (run 13) and ``mcfe_top_final_run14.png``
-(runs 14 and 15, which differ in three cells' threshold).
+figures that ``signoff run --record`` last wrote: run 19's for the top and
+run 17's for the partition (its earlier versions in git hold runs 10, 11 and
+13 to 15). Pictures of the placed and routed levels are in ``pictures/``:
+``mcfe_port_final_run17.png`` and ``mcfe_port_placed_run17.png`` (the
+partition at the new outline, routed and without its wires, 0.1 um a
+pixel), ``mcfe_top_final_run19.png`` (the top at the new outline), and
+the earlier ``mcfe_port_final.png`` (runs 8 and 10),
+``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png``,
+``mcfe_top_final_run13.png`` and ``mcfe_top_final_run14.png`` (runs 14
+and 15).
 
 Runs 10 to 15 were built by the flow of commits 920a16e, f373746,
 fc7c569, c127883, 1608427 and 57317e1 respectively (run 14's sign-off ran
 at a8feb3a, which changes only ``signoff/pending``); the partition of runs
 13 to 15 is run 10's layout, which its stages found up to date.
+
+Run 17 ran at commits 0da08e0 to d68bfd2 (see record 14; its partition
+stages up to detailed routing were built by the flow of f2769ed, whose
+inputs to them are the same), and run 19 at commit 8b8b123. Runs 16 and
+18 are trials from working trees, described in records 11 and 13.
