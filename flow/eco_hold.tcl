@@ -105,28 +105,36 @@ if {$hold_before < 0} {
 # repair_timing leaves an endpoint when a buffer on its net would cost
 # another load its setup (RSZ-0064): in run 17 the AXI valid pins of a
 # partition, whose nets also reach the wake-up registers in the spine. Such a
-# partition input gets an LVT buffer of its own, in front of that pin alone,
-# while its setup keeps 30 ps. An RVT BUFx2 there gave 16.6 ps of hold at FF
-# but took 39 ps of setup at SS, from a pin with 41.9 ps. The timer's path
-# ends go stale once the netlist changes, so the pins are named first.
+# partition input gets an LVT buffer of its own, in front of that pin alone.
+# An RVT BUFx2 there gave 16.6 ps of hold at FF but took 39 ps of setup at
+# SS, from a pin with 41.9 ps; the LVT one gave 14.0 ps and took 30.4 ps. A
+# pin under zero gets it while its setup keeps 30 ps, and a pin above zero
+# but under the margin while its setup keeps 40 ps: on u_port7's awvalid
+# pin, with 31 ps, it left 0.9 ps. Pins under the margin are taken, not only
+# those under zero: in run 19 repair left axi7_wvalid at +0.8 ps through the
+# views, and flat timing, with the partition's own netlist and derates, read
+# -0.4 ps there. The timer's path ends go stale once the netlist changes, so
+# the pins are named first.
 set pin_buffer BUFx2_ASAP7_75t_L
+set pin_buffer_setup 40.0
 set pin_buffers 0
 set left_pins {}
 if {$hold_before < 0} {
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    lappend left_pins [get_full_name [get_property $path endpoint]]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { lappend left_pins $name }
   }
 }
 foreach name $left_pins {
   set pin [get_pins $name]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
   lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] -> x y
   set dbu [$block getDbUnitsPerMicron]
   for {set count 0} {$count < 3} {incr count} {
     set hold [get_property [get_pins $name] slack_min]
     set setup [get_property [get_pins $name] slack_max]
-    if {$hold >= $hold_margin || $setup < 30.0} break
+    if {$hold >= $hold_margin || $setup < ($hold < 0 ? 30.0 : $pin_buffer_setup)} break
     insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $name] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name hold_pin_[incr pin_buffers]
@@ -134,6 +142,47 @@ foreach name $left_pins {
   puts [format "ECO %s: %d pin buffers, hold %.1f ps, setup %.1f ps" $name $count \
     [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
 }
+
+# A pin still under the margin, whose setup cannot pay for a buffer, has the
+# top's driver of its net swapped to the next slower threshold of the same
+# size (SLVT to LVT, LVT to RVT), which keeps its pins, footprint and wires,
+# while every path through that driver keeps 15 ps of setup. In run 19
+# axi7_wvalid's driver was an SLVT BUFx6f and its pin had 29 ps of setup.
+proc slower_twin {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
+  }
+  return ""
+}
+set vt_swapped [dict create]
+foreach name $left_pins {
+  set swaps 0
+  while {[get_property [get_pins $name] slack_min] < $hold_margin} {
+    set net [get_nets -of_objects [get_pins $name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set driver_name [get_full_name $drivers]
+    set cell [get_cells -of_objects $drivers]
+    set cell_name [get_full_name $cell]
+    set driver_inst [sta::sta_to_db_inst $cell]
+    if {[[$driver_inst getMaster] isBlock]} break
+    set master [[$driver_inst getMaster] getName]
+    set twin [slower_twin $master]
+    if {$twin eq ""} break
+    replace_cell $cell_name $twin
+    if {[get_property [get_pins $driver_name] slack_max] < 15.0} {
+      replace_cell $cell_name $master
+      break
+    }
+    dict set vt_swapped [$driver_inst getName] $twin
+    incr swaps
+  }
+  if {$swaps} {
+    puts [format "ECO %s: %d threshold steps on its driver, hold %.1f ps, setup %.1f ps" $name $swaps \
+      [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+  }
+}
+puts "ECO [dict size $vt_swapped] drivers of partition pins swapped to a slower threshold for hold"
 
 # NEW CELLS
 set buffers {}
@@ -144,7 +193,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters_before $name]} {
     lappend buffers $inst
     dict incr buffer_masters $master
-  } elseif {[dict get $masters_before $name] ne $master} {
+  } elseif {[dict get $masters_before $name] ne $master && ![dict exists $vt_swapped $name]} {
     error "hold repair resized $name, which the ECO cannot place"
   }
 }

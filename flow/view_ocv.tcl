@@ -10,13 +10,28 @@
 # leaves the extracted nets' delays as they were.
 proc ps {seconds} { expr {$seconds * 1e12} }
 
+# An input whose only constraint is a path delay (the top's asynchronous
+# resets, held to their synchronizers by set_max_delay) gets a check arc in
+# the model too, and is measured from that path when no register check has
+# the same input, edge and clock.
 proc input_checks {} {
   set found {}
+  set delays {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach side {max min} {
       foreach rf {rise fall} {
         foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+          if {[$end target_clk] eq "NULL"} continue
+          set key [list $name $side $rf [get_name [$end target_clk]]]
+          if {[$end is_path_delay]} {
+            set points [get_property $end points]
+            set value [ps [expr {[$end data_arrival_time] - [[lindex $points 0] arrival] + [$end margin]}]]
+            if {![dict exists $delays $key] || $value > [dict get $delays $key]} {
+              dict set delays $key $value
+            }
+            continue
+          }
           if {![$end is_check] && ![$end is_gated_clock]} continue
           set points [get_property $end points]
           set data [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
@@ -26,13 +41,15 @@ proc input_checks {} {
           } else {
             set value [ps [expr {$clock_delay - $data + [$end margin]}]]
           }
-          set key [list $name $side $rf [get_name [$end target_clk]]]
           if {![dict exists $found $key] || $value > [dict get $found $key]} {
             dict set found $key $value
           }
         }
       }
     }
+  }
+  dict for {key value} $delays {
+    if {![dict exists $found $key]} { dict set found $key $value }
   }
   return $found
 }
