@@ -12,8 +12,9 @@ proc ps {seconds} { expr {$seconds * 1e12} }
 
 # An input whose only constraint is a path delay (the top's asynchronous
 # resets, held to their synchronizers by set_max_delay) gets a check arc in
-# the model too, and is measured from that path when no register check has
-# the same input, edge and clock.
+# the model too, against the clock of the register it ends at, and is
+# measured from that path in the same way when no register check has the
+# same input, edge and clock.
 proc input_checks {} {
   set found {}
   set delays {}
@@ -22,17 +23,9 @@ proc input_checks {} {
     foreach side {max min} {
       foreach rf {rise fall} {
         foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+          set path_delay [$end is_path_delay]
+          if {!$path_delay && ![$end is_check] && ![$end is_gated_clock]} continue
           if {[$end target_clk] eq "NULL"} continue
-          set key [list $name $side $rf [get_name [$end target_clk]]]
-          if {[$end is_path_delay]} {
-            set points [get_property $end points]
-            set value [ps [expr {[$end data_arrival_time] - [[lindex $points 0] arrival] + [$end margin]}]]
-            if {![dict exists $delays $key] || $value > [dict get $delays $key]} {
-              dict set delays $key $value
-            }
-            continue
-          }
-          if {![$end is_check] && ![$end is_gated_clock]} continue
           set points [get_property $end points]
           set data [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
           set clock_delay [$end target_clk_delay]
@@ -41,8 +34,10 @@ proc input_checks {} {
           } else {
             set value [ps [expr {$clock_delay - $data + [$end margin]}]]
           }
-          if {![dict exists $found $key] || $value > [dict get $found $key]} {
-            dict set found $key $value
+          set key [list $name $side $rf [get_name [$end target_clk]]]
+          set table [expr {$path_delay ? "delays" : "found"}]
+          if {![dict exists [set $table] $key] || $value > [dict get [set $table] $key]} {
+            dict set $table $key $value
           }
         }
       }
