@@ -1,7 +1,7 @@
 Polyhalite-MCFE integration notes
 =================================
 
-Polyhalite-MCFE is one hard macro (``mcfe_top``, 323.136 by 444.96 um) that
+Polyhalite-MCFE is one hard macro (``mcfe_top``, 308.448 by 408.24 um) that
 the SoC places beside each LPDDR5 x16 DRAM controller. Inside it, eight copies
 of the port partition (``mcfe_port``) stand in two columns either side of a
 spine that holds the arbiter, the data paths to the controller and the memory
@@ -10,12 +10,9 @@ the interface note (*Polyhalite-MCFE interface*), and the design itself is in
 the specification (*Polyhalite-MCFE specification*).
 
 These notes are for the engineer who places the block in the SoC. Unless a
-row or sentence names another run, physical figures come from the top's
-layout of run 15 and the partition's layout of run 10 (``runs/``), which are
-the layouts of the hand-off views below. The layouts of runs 17 and 19 are
-smaller: the partition is 129.816 by 92.88 um and the block 308.448 by
-408.24 um, with the same pin sides and layers. The pin positions and
-figures below have not yet been read from those layouts.
+row or sentence names another run, figures come from run 21 (``runs/``),
+the release run, whose layouts are those of the hand-off views below: the
+partition is 129.816 by 92.88 um and the block 308.448 by 408.24 um.
 
 Placement and pins
 ------------------
@@ -30,32 +27,35 @@ We expect the block to be placed with:
   ``dram_*`` pins, ``clk`` and ``rst_n`` are;
 * the ring, scan and test pins on the north edge.
 
-The pins, read from the hand-off LEF (run 15). Positions are pin centres
+The pins, read from the hand-off LEF (run 21). Positions are pin centres
 along the edge, from the block's lower left corner.
 
 =============================== ===== ====== =============== =========================
 interface                       pins  edge   layers          position (um)
 =============================== ===== ====== =============== =========================
-AXI port 0 (``axi0_*``)         402   west   M4, M6          y 334.9 to 393.8
-AXI port 1                      402   west   M4, M6          y 226.8 to 285.7
-AXI port 2                      402   west   M4, M6          y 145.4 to 216.0
-AXI port 3                      402   west   M4, M6          y 37.3 to 107.9
-AXI port 4                      402   east   M4, M6          y 37.3 to 107.9
-AXI port 5                      402   east   M4, M6          y 145.4 to 216.0
-AXI port 6                      402   east   M4, M6          y 226.8 to 285.4
-AXI port 7                      402   east   M4, M6          y 334.9 to 393.4
-DRAM controller (``dram_*``)    340   south  M5, M7          x 147.3 to 173.5
-``clk``                         1     south  M5              x 161.56
-``rst_n``                       1     south  M5              x 160.28
-ring (``ring_in_*``,            34    north  M7              x 158.5 to 163.9
+AXI port 0 (``axi0_*``)         402   west   M4, M6          y 309.0 to 369.0
+AXI port 1                      402   west   M4, M6          y 209.5 to 269.5
+AXI port 2                      402   west   M4, M6          y 136.8 to 203.0
+AXI port 3                      402   west   M4, M6          y 37.3 to 103.6
+AXI port 4                      402   east   M4, M6          y 37.3 to 103.6
+AXI port 5                      402   east   M4, M6          y 136.8 to 203.0
+AXI port 6                      402   east   M4, M6          y 209.5 to 268.1
+AXI port 7                      402   east   M4, M6          y 309.0 to 367.6
+DRAM controller (``dram_*``)    340   south  M5, M7          x 139.9 to 166.2
+``clk``                         1     south  M5              x 154.21
+``rst_n``                       1     south  M5              x 155.20
+ring (``ring_in_*``,            34    north  M7              x 151.3 to 157.3
 ``ring_out_*``)
-``ring_clk``                    1     north  M5              x 161.56
-``ring_rst_n``                  1     north  M7              x 164.18
-``scan_in``                     125   north  M7 (chains 0 to  x 134.4 to 201.5
-                                             111), M5 (112
+``ring_clk``                    1     north  M5              x 154.21
+``ring_rst_n``                  1     north  M7              x 156.75
+``scan_in``                     125   north  M7 (chains 0 to  x 128.7 to 194.2
+                                             55), M5 (56
                                              to 124)
-``scan_out``                    125   north  M7              x 141.5 to 190.2
-``scan_en``, ``test_mode``      2     north  M5              x 181.6, 181.5
+``scan_out``                    125   north  M7 (chains 0 to  x 129.0 to 170.4
+                                             55 and 112 to
+                                             124), M5 (56
+                                             to 111)
+``scan_en``, ``test_mode``      2     north  M5              x 164.22, 164.12
 ``VDD``, ``VSS``                2     die    M8, M9          straps every 12.5 um
 =============================== ===== ====== =============== =========================
 
@@ -77,13 +77,15 @@ clock        pin          period                       uncertainty,     insertio
                                                        setup / hold     top's registers,
                                                                         mean at SS / FF
 ============ ============ ============================ ================ =====================
-``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        517.0 / 294.5 ps
+``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        680.1 / 398.2 ps
                           10 ns (shift)
-``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       241.0 / 139.5 ps
+``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       346.8 / 212.1 ps
 ============ ============ ============================ ================ =====================
 
-The insertion figures come from ``make figures-top`` on run 15. The same run
-signed off a port skew of 49.0 ps and a clock slew of 34.2 ps at TT.
+The insertion figures come from ``make figures-top`` on run 21. The same run
+signed off a port skew of 30.1 ps and a clock slew of 40.8 ps at TT, and read
+27.9 to 29.7 ps of slew at the partitions' ``clk`` pins and 18.9 to 20.3 ps at their
+``ring_clk`` pins at TT, against the 60 ps clock-slew limit.
 
 * ``clk`` is the 800 MHz core clock and is shared with the DRAM controller. The
   block's tree starts at its south pin, with a trunk of our own up the spine
@@ -201,8 +203,9 @@ Every pin is held to a transition of 320 ps, and cell and net delays carry a
 
 The hand-off SDC of each mode carries these budgets as numbers. Each input or
 output delay names the register whose clock arrival is nearest the mean
-(``-reference_pin``): ``u_reset/u_core_sync/stage[1]$_DFF_P_`` for ``clk``
-and ``u_registers/ring_slot_port[50]$_SDFFE_PN0P_`` for ``ring_clk`` (run 15).
+(``-reference_pin``): ``u_write_data/g_entry[5].value[4]$_DFF_P_`` for
+``clk`` and ``u_registers/ring_slot_port[95]$_SDFFE_PN0P_`` for ``ring_clk``
+(run 21).
 
 The partition's views are part of the hand-off as well, so its budgets
 inside the top are listed here. They come from ``constraints/mcfe_port.sdc``
@@ -237,10 +240,10 @@ VDD and VSS paired every 12.5 um. M9 runs vertically and M8 horizontally.
 ============ ===== ============= ====================================
 net          layer straps        centre of the first strap (um)
 ============ ===== ============= ====================================
-VDD          M9    26            x 8.64
-VSS          M9    26            x 5.44
-VDD          M8    35            y 8.64
-VSS          M8    36            y 5.44
+VDD          M9    24            x 8.64
+VSS          M9    25            x 5.44
+VDD          M8    33            y 8.64
+VSS          M8    33            y 5.44
 ============ ===== ============= ====================================
 
 The M9 straps are the block's supply pins in its database. The hand-off LEF
@@ -255,7 +258,7 @@ taken as five points 3 um apart over 12 um of that strap.
 ===== ======= ============================ ============ =============
 net   bumps   strap columns x (um)         rows y (um)  points
 ===== ======= ============================ ============ =============
-VDD   54      33.64 + 50k, k = 0 to 5       25 to 425    270
+VDD   48      33.64 + 50k, k = 0 to 5       25 to 375    240
 VSS   48      55.44 + 50k, k = 0 to 5       50 to 400    240
 ===== ======= ============================ ============ =============
 
@@ -270,9 +273,9 @@ is outside this budget.
 =========== ======= ================================== =====================
 level       budget  measured (static, 0.7 V)           run
 =========== ======= ================================== =====================
-partition   1.0%    VDD 0.17% (1.18 mV), VSS 0.13%     14 (sign-off)
-top grid    2.0%    VDD 1.02% (7.17 mV at u_port7),    15 (sign-off)
-                    VSS 0.96% (6.71 mV at u_port3)
+partition   1.0%    VDD 0.18% (1.23 mV), VSS 0.19%     21 (sign-off)
+top grid    2.0%    VDD 1.11% (7.74 mV at u_port2),    21 (sign-off)
+                    VSS 1.22% (8.57 mV at u_port4)
 =========== ======= ================================== =====================
 
 Estimates
@@ -283,9 +286,9 @@ the following figures are estimates:
 
 * every timing figure on a path into or out of a register file, at every
   corner, since the macros are timed on their typical view with a 10% derate;
-* the block's power of 127.5 mW at TT under the sustained workload (run 15),
-  of which 121.2 mW is the eight partitions at 15.15 mW each (run 14), each
-  counting its six SRAMs at the specification's 1.5 mW;
+* the block's power of 128.2 mW at TT under the sustained workload
+  (run 21), of which 120.7 mW is the eight partitions at 15.09 mW
+  each, each counting its six SRAMs at the specification's 1.5 mW;
 * the IR drops above, which rest on the same power.
 
 Test
@@ -298,18 +301,19 @@ chain 14N + j.
 =============================== ==================== ============ =========
 top chains                      flops of             clock        flops
 =============================== ==================== ============ =========
-14N + 0 to 14N + 11, N = 0 to 7 ``u_portN``          ``clk``      421 each
-14N + 12                        ``u_portN``          ``clk``      411
+14N + 0 to 14N + 11, N = 0 to 7 ``u_portN``          ``clk``      422 each
+14N + 12                        ``u_portN``          ``clk``      410
 14N + 13                        ``u_portN``          ``ring_clk`` 108
 112 to 122                      the top              ``clk``      385 each
 123                             the top              ``clk``      383
 124                             the top              ``ring_clk`` 417
 =============================== ==================== ============ =========
 
-The flop counts come from the chain tables of run 10 (partition) and run 15
-(top). Nine chains shift on ``ring_clk`` and the longest chain holds 421 flops.
-``make scan-shift-port`` (run 14) and ``make scan-shift-top`` (run 15) shifted
-every chain at gate level with these lengths.
+The flop counts come from the chain tables of run 21. Nine chains shift on
+``ring_clk`` and the longest chain holds 422 flops. ``make scan-shift-port``
+and ``make scan-shift-top`` (run 21) shifted every chain at gate level with
+these lengths, on each level's own final netlist: the top's run loads the
+partitions' final netlists inside it, not their views.
 
 To shift:
 
@@ -318,7 +322,7 @@ To shift:
 * raise ``scan_en`` to shift and lower it to capture;
 * pulse ``clk`` and ``ring_clk`` at 10 ns, as the shift constraints time them,
   with the scan pins at 4 ns of that period on their own clock;
-* shift 421 cycles to load or unload every chain.
+* shift 422 cycles to load or unload every chain.
 
 Every SDFH drives the next flop's scan input from QN, so each ``scan_out``
 repeats its ``scan_in`` after the chain's flop count, inverted when that count
@@ -352,49 +356,43 @@ step ring access                                                    header, data
 The march takes 2,585 core cycles (3.2 us at 800 MHz) from start to done: a
 wait of 8 cycles, one clear cycle, 1,280 operations for each of two
 backgrounds, 8 cycles of drain and 8 of flush. ``MBIST_CYCLES`` read 2,585 in
-the bench's ``+test=mbist`` run at both levels (runs 14 and 15), with all 48
-macros passing.
+the bench's ``+test=mbist`` run at both levels (sign-off of run 21), with all
+48 macros passing.
 
 Known weaknesses
 ----------------
 
 These stay open in the hand-off:
 
-* Hold at the top is met by 0.3 ps at FF on ``axi7_rready`` (run 15), where
-  ``rready`` has a narrow window between hold and setup.
-* The Liberty views of both levels leave the SDC's 5% OCV out of their setup
-  and hold arcs (record 10). Inside the top the ECO holds partition inputs to
-  a 35 ps setup margin in its place, hold on those inputs has no allowance
-  and passes flat by 2.2 ps at FF (run 15), and at the block's own pins the
-  SoC must keep its own margin or time the block flat with its netlist and
-  SPEF.
+* Hold at the top is thin on the AXI valid inputs, whose nets reach both a
+  partition pin and the spine's wake-up registers: +1.3 ps at FF through
+  the views and +0.6 ps flat (run 21). Timed flat, with the partition's
+  own netlist, hold on those pins read about 1.2 ps less than through the
+  views in run 19; the cause of that gap was not traced.
+* The Liberty views carry the 5% OCV inside the block on every input check
+  and output arc, but their input checks are single values taken at zero
+  input slew with an ideal clock edge at the clock pins, their output arcs
+  are set at the SDC's load, and the slow view holds only the late arrival.
+  At the block's own pins the SoC must keep its own margin or time the block
+  flat with its netlist and SPEF.
 * The Liberty views declare ``VDD`` and ``VSS`` as plain inputs rather than
   supply pins, so a tool that expects ``pg_pin`` groups must be told of them.
-* ``rready`` and ``bready`` drive the enables of the partition's R and B output
-  registers directly, the one exception to registered partition inputs.
-* ``axi_rdata`` and ``axi_rid`` have no reset and stay unknown while ``rvalid``
-  is low until the first read beat.
+* The R outputs leave the partition through a two-way mux on a registered
+  pointer, behind the R register slice.
+* ``axi_rdata``, ``axi_rid`` and ``axi_bid`` have no reset and stay unknown
+  while their valid is low until the first beat.
 * A port's two picked commands leave in order, so a throttled read holds back
   that port's writes behind it.
 * The first configuration load after power-on depends on the ring reset having
   acted first (section Resets).
-* The partitions' inputs carry no slew limit in their views, and the ``rd_data``
-  and ``scan_in`` nets into them reach about 1.5 ns at their far ends by our
-  own timing (record 10), over the 320 ps limit that the top's SDC set after
-  run 15.
-* The partitions' ``ring_clk`` pins read up to 83.5 ps of clock slew at TT
-  (run 14, before the ECO), which sign-off does not judge.
 * Repair before routing judges slew on estimated wires, which read long nets
-  from x1 drivers 20 to 45% low, and the partition relies on its ECO for the
+  from x1 drivers 20 to 45% low, and both levels rely on their ECO for the
   rest.
-* Our run of the router's checker still listed 336 markers after run 14's ECO,
-  some of them false ones at its region edges, where sign-off's run of the
-  same checker found none.
-* In these layouts the rows were cut back at the macros after routing. The
-  flow now cuts them before the power grid, which the next layouts will carry.
-* The top has 18,787 cells of its own against 16,000 planned, mostly the 2,320
-  flops of the south FIFO, and hold repair adds about 5,150 buffers to it
-  (run 14).
+* The router's checker, run by the flow over the routed top, lists markers at
+  its own region edges that sign-off's run of the same checker does not; the
+  ECO routes their nets again.
+* The top has 28,356 placed standard cells of its own cells, of which hold repair adds 2,881 buffers
+  (run 21, ``make hold-causes``).
 * The register files have no layout in the kit, so their cells in both GDS
   files are empty and must be filled with the memories' own layout before the
   SoC's stream is complete.
@@ -407,6 +405,12 @@ writes the views into ``build/handoff/``, with ``manifest.txt`` beside the two
 folders. ``make handoff-views`` writes the same views from the layouts that are
 in ``build/`` without asking the flow, and says so in the manifest. Neither
 runs in CI.
+
+The views of release 1.0 were written by ``make handoff`` at commit c6e2946
+from the layouts of run 21, with every flow stage up to date, and ``make
+handoff-check`` passed on them (record 15). Both Liberty views of the top
+and of the partition carry the 5% OCV inside the block, the top's reset
+arcs included.
 
 ================================ ===============================================
 file (in ``mcfe_port/`` and      content

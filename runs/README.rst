@@ -60,6 +60,15 @@ run stage reached                level        WNS func   TNS func   hold     ove
 19  top ECO with pin buffers:    mcfe_top     +11.2 ps   0          +0.8 ps  0          0     0.1259 mm2    14_new_outline_signoff.rst
     top SIGNOFF PASS; flat                                          (FF)                      die, 80.6%
     timing FAIL (hold -0.4 ps)
+20  top ECO trial: pin buffers   mcfe_top     n/a        n/a        +3.2 ps  0          0     0.1259 mm2    15_release.rst
+    above zero, slower                                              (flat,                    die
+    drivers; flat timing, FF                                        FF)
+21  release run: ``make          mcfe_port    +1.1 ps    0          +10.8 ps 0          0     12,057 um2    15_release.rst
+    signoff`` from a clean                                          (FF)                      die, 53.8%
+    clone, both SIGNOFF PASS
+21  same run; flat timing        mcfe_top     +11.2 ps   0          +1.3 ps  0          0     0.1259 mm2    15_release.rst
+    +0.6 ps hold, every own                                         (FF)                      die, 80.6%
+    check passes
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated
@@ -67,12 +76,13 @@ clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` last wrote: run 19's for the top and
-run 17's for the partition (its earlier versions in git hold runs 10, 11 and
-13 to 15). Pictures of the placed and routed levels are in ``pictures/``:
+figures that ``signoff run --record`` last wrote: run 21's for both levels
+(its earlier versions in git hold runs 10, 11, 13 to 15, 17 and 19). Pictures of the placed and routed levels are in ``pictures/``:
 ``mcfe_port_final_run17.png`` and ``mcfe_port_placed_run17.png`` (the
 partition at the new outline, routed and without its wires, 0.1 um a
-pixel), ``mcfe_top_final_run19.png`` (the top at the new outline), and
+pixel; run 21's partition is the same layout, its DEF byte for byte),
+``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
+(the top at the new outline, before the release), and
 the earlier ``mcfe_port_final.png`` (runs 8 and 10),
 ``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png``,
 ``mcfe_top_final_run13.png`` and ``mcfe_top_final_run14.png`` (runs 14
@@ -87,3 +97,7 @@ Run 17 ran at commits 0da08e0 to d68bfd2 (see record 14; its partition
 stages up to detailed routing were built by the flow of f2769ed, whose
 inputs to them are the same), and run 19 at commit 8b8b123. Runs 16 and
 18 are trials from working trees, described in records 11 and 13.
+Run 20 is a trial of commit f074e41's ECO on run 17's routed top, outside
+``make`` (record 15). Run 21 is the release run, from a fresh clone of
+f074e41 with c6e2946 pulled in before any stage that it changes had run
+(record 15).

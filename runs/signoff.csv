@@ -28,16 +28,16 @@ mcfe_top,bench_load_end_ns,6759.4
 mcfe_top,bench_load_start_ns,1759.4
 mcfe_top,bench_march_cycles,2585
 mcfe_top,bench_read_issue_latency_cycles,10
-mcfe_top,cell_area_um2,4132.19
+mcfe_top,cell_area_um2,4131.46
 mcfe_top,core_area_um2,125148
 mcfe_top,die_area_um2,125921
 mcfe_top,excepted_endpoints,2840
 mcfe_top,exceptions,14
-mcfe_top,hold_slack_ns,0.000778
+mcfe_top,hold_slack_ns,0.001293
 mcfe_top,max_delays_ns,1.25
 mcfe_top,period_ns,1.25
-mcfe_top,power_mw,128.235
-mcfe_top,setup_slack_ns,0.011241
+mcfe_top,power_mw,128.234
+mcfe_top,setup_slack_ns,0.011216
 mcfe_top,synth_cells,18779
 mcfe_top,timed_endpoints,45281
-mcfe_top,wire_length_um,492570
+mcfe_top,wire_length_um,492592
