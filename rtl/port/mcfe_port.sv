@@ -153,7 +153,19 @@ module mcfe_port #(
   logic [5:0]   w_bursts_next;
   logic         aw_push;
   logic         w_last_push;
-  logic         write_open;
+  logic         w_push;
+  logic         run_push;
+  logic [11:0]  w_credit;            // beats of queued write runs still to come on W
+  logic [11:0]  w_credit_added;
+  logic [11:0]  w_credit_taken;
+  logic         w_credit_left;       // a beat is still owed after this cycle
+  logic         ar_push;
+  logic [1:0]   ar_held;             // ARs in the AR buffer
+  logic [1:0]   ar_held_next;
+  logic [1:0]   aw_reads_ahead [2];  // ARs taken before each buffered AW, not yet split
+  logic         aw_write_pointer;
+  logic         aw_read_pointer;
+  logic         aw_after_reads;
 
   // SPLITTER
   logic         read_slot_free;
@@ -286,16 +298,15 @@ module mcfe_port #(
 
   // AXI ADDRESS AND WRITE DATA
   // AW and AR open only with the configuration loaded, the port enabled and no
-  // sleep handshake. W stays open for the bursts already accepted, and so does
-  // AR after a disable: a copying master may hold its W data until a read of
-  // its source returns.
+  // sleep handshake. AR stays open after a disable for the bursts whose W data
+  // is still to come: a copying master may hold its W data until a read of its
+  // source returns.
   assign address_allow = core_rst_n & loaded & enabled & ~sleep_request & ~sleep_ack & ~bist_select;
   assign read_allow    = core_rst_n & loaded & (enabled | (w_bursts != 6'd0)) & ~sleep_request & ~sleep_ack & ~bist_select;
   assign aw_push       = axi_awvalid & axi_awready;
-  assign w_last_push   = axi_wvalid & axi_wready & axi_wlast;
+  assign w_push        = axi_wvalid & axi_wready;
+  assign w_last_push   = w_push & axi_wlast;
   assign w_bursts_next = w_bursts + 6'(aw_push) - 6'(w_last_push);
-  assign write_open    = aw_push | (w_bursts > 6'd1) | ((w_bursts == 6'd1) & ~w_last_push);
-  assign write_allow   = core_rst_n & ~sleep_request & ~sleep_ack & write_open;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -304,6 +315,64 @@ module mcfe_port #(
       w_bursts <= w_bursts_next;
     end
   end
+
+  // W CREDIT
+  // A W beat is taken only for a write run already in the command queue. The
+  // credit counts the beats of queued runs that W has not yet delivered; runs
+  // are queued in AW order and W beats come in AW order, so a beat taken
+  // against the credit belongs to a queued run. A write that waits for queue
+  // space, a write slot or a response entry therefore holds its W data back,
+  // and a read whose AR comes after a write's last W beat finds that write in
+  // the queue, its data complete. W ready is registered, so it may be high
+  // next cycle only while a beat is still owed after this one: a run queued
+  // now adds at least one, and a ready W channel holds one at most.
+  assign run_push      = split_valid & split_write;
+  assign w_credit_left = run_push | (w_credit > 12'd1) | ((w_credit == 12'd1) & ~w_push);
+  assign write_allow   = core_rst_n & ~sleep_request & ~sleep_ack & w_credit_left;
+
+  // The W handshake only selects between two sums, since it comes late from
+  // the pins.
+  assign w_credit_added = w_credit + (run_push ? 12'(split_count) + 12'd1 : 12'd0);
+  assign w_credit_taken = w_credit_added - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      w_credit <= '0;
+    end else begin
+      w_credit <= w_push ? w_credit_taken : w_credit_added;
+    end
+  end
+
+  // READS AHEAD OF EACH BUFFERED AW
+  // A write goes to the splitter only once every AR taken before or with its
+  // AW has been split. A read thus enters the queue ahead of every write whose
+  // AW came after its AR, whatever resource it waited for, and finds there each
+  // write whose last W beat came before it. Reads never wait for writes.
+  assign ar_push      = axi_arvalid & axi_arready;
+  assign ar_held_next = ar_held + 2'(ar_push) - 2'(ar_pop);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ar_held           <= '0;
+      aw_write_pointer  <= 1'b0;
+      aw_read_pointer   <= 1'b0;
+      aw_reads_ahead[0] <= '0;
+      aw_reads_ahead[1] <= '0;
+    end else begin
+      ar_held          <= ar_held_next;
+      aw_write_pointer <= aw_write_pointer ^ aw_push;
+      aw_read_pointer  <= aw_read_pointer ^ aw_pop;
+      for (int e = 0; e < 2; e++) begin
+        if (aw_push && aw_write_pointer == 1'(e)) begin
+          aw_reads_ahead[e] <= ar_held_next;
+        end else if (ar_pop && aw_reads_ahead[e] != 2'd0) begin
+          aw_reads_ahead[e] <= aw_reads_ahead[e] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign aw_after_reads = aw_reads_ahead[aw_read_pointer] == 2'd0;
 
   mcfe_port_skid #(.WIDTH(51)) u_ar_skid (
     .clk       (clk),
@@ -352,7 +421,7 @@ module mcfe_port #(
     .ar_valid         (ar_valid),
     .ar_data          (ar_data),
     .ar_pop           (ar_pop),
-    .aw_valid         (aw_valid),
+    .aw_valid         (aw_valid & aw_after_reads),
     .aw_data          (aw_data),
     .aw_pop           (aw_pop),
     .entry_count      (entry_count),
@@ -459,7 +528,7 @@ module mcfe_port #(
     .slot_free        (write_slot_free),
     .slot_index       (write_slot_index),
     .slot_take        (write_slot_take),
-    .run_push         (split_valid & split_write),
+    .run_push         (run_push),
     .run_slot         (split_slot),
     .run_entry        (insert_index),
     .run_offset       (split_offset),
