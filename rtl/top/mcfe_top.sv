@@ -405,7 +405,6 @@ module mcfe_top (
     .sleep_ack     (sleep_ack),
     .port_enable   (port_enable),
     .idle_gate     (idle_gate),
-    .shadow_load   (shadow_load),
     .loaded        (loaded),
     .mbist_running (mbist_running),
     .port_clk      (port_clk),

@@ -11,7 +11,6 @@ module mcfe_top_clock_control (
   input  logic [7:0]      sleep_ack,       // partition outputs
   input  logic [7:0]      port_enable,     // shadow
   input  logic [15:0]     idle_gate,       // shadow
-  input  logic            shadow_load,     // pulse: the shadows load at the end of this cycle
   input  logic            loaded,          // the top's configuration has loaded since reset
   input  logic            mbist_running,   // register
   output logic [7:0]      port_clk,        // gated clocks to the partitions
@@ -29,7 +28,6 @@ module mcfe_top_clock_control (
   logic [7:0] clk_req_sync;
   logic [7:0] enable_q;
   logic [7:0] enable_rise;
-  logic       shadow_changed;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -41,7 +39,6 @@ module mcfe_top_clock_control (
       sleep_ack_q    <= '0;
       enable_q       <= '0;
       enable_rise    <= '0;
-      shadow_changed <= 1'b0;
       force_open     <= 1'b1;
     end else begin
       awvalid_q      <= axi_awvalid;
@@ -51,7 +48,6 @@ module mcfe_top_clock_control (
       sleep_ack_q    <= sleep_ack;
       enable_q       <= port_enable;
       enable_rise    <= port_enable & ~enable_q;
-      shadow_changed <= shadow_load;
       force_open     <= ~loaded | mbist_running;
     end
   end
@@ -76,7 +72,6 @@ module mcfe_top_clock_control (
       .activity       (awvalid_q[port] | wvalid_q[port] | arvalid_q[port]),
       .clk_req        (clk_req_sync[port]),
       .idle_gate      (idle_gate),
-      .shadow_changed (shadow_changed),
       .gate_enable    (clock_running[port]),
       .sleep_req      (sleep_req[port]),
       .eligible       (eligible[port])

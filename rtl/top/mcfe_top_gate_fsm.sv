@@ -11,7 +11,6 @@ module mcfe_top_gate_fsm (
   input  logic        activity,       // registered awvalid | wvalid | arvalid
   input  logic        clk_req,        // synchronized
   input  logic [15:0] idle_gate,      // shadow, 0 never
-  input  logic        shadow_changed, // register: the shadows were loaded last cycle
   output logic        gate_enable,    // register, to the root clock gate
   output logic        sleep_req,      // register, to the partition
   output logic        eligible        // register: clock running, no handshake
@@ -34,19 +33,22 @@ module mcfe_top_gate_fsm (
   logic        idle_expired;
   logic        sleep;
 
-  // IDLE COUNTER: counts down from IDLE_GATE - 1 while the port is idle in
-  // OPEN; reloaded otherwise and after every shadow load. Its clock runs only
-  // while it counts or must reload.
+  // IDLE COUNTER: counts the cycles that the port has been idle in OPEN, and
+  // restarts only when that ends. It is compared with the IDLE_GATE shadow as
+  // it stands, so a configuration update restarts nothing. Its clock runs
+  // only while it counts or must clear.
   logic        counter_clock;
   logic        counter_enable;
   logic        counting;
-  logic        counted_q;     // the counter has moved away from its reload value
+  logic        counted_q;     // the counter is away from zero
   logic [15:0] idle_count;
+  logic        idle_reached;
   logic        idle_gate_on;
 
   assign idle_gate_on   = idle_gate != 16'd0;
   assign counting       = (state == OPEN) & port_idle & idle_gate_on;
-  assign counter_enable = ~rst_n | shadow_changed | counting | counted_q;
+  assign counter_enable = ~rst_n | counting | counted_q;
+  assign idle_reached   = idle_count >= idle_gate - 16'd1;
 
   mcfe_clock_gate u_counter_clock_gate (
     .clk         (clk),
@@ -56,16 +58,16 @@ module mcfe_top_gate_fsm (
   );
 
   always_ff @(posedge counter_clock) begin
-    if (!rst_n || !counting || shadow_changed) begin
-      idle_count <= idle_gate - 16'd1;
+    if (!rst_n || !counting) begin
+      idle_count <= '0;
       counted_q  <= 1'b0;
-    end else if (idle_count != 16'd0) begin
-      idle_count <= idle_count - 16'd1;
+    end else if (!idle_reached) begin
+      idle_count <= idle_count + 16'd1;
       counted_q  <= 1'b1;
     end
   end
 
-  assign idle_expired = counting & (idle_count == 16'd0);
+  assign idle_expired = counting & idle_reached;
 
   // STATE
   assign wake  = activity | clk_req | enable_rise | force_open;
