@@ -15,7 +15,7 @@ endef
 # scan_and_tree LEVEL DIR SDC EXTRA_INPUTS
 define scan_and_tree
 	$(call openroad_stage,$(1),$(2)/cts,4_1_scan,scan_stitch.tcl,$(2)/place/$(1).odb,$(2)/place/scan_chains.txt $(3) $(4),$(2)/cts/4_1_scan.odb $(2)/cts/4_1_scan.rpt,func,SS)
-	$(call openroad_stage,$(1),$(2)/cts,$(1),clock_tree.tcl,$(2)/cts/4_1_scan.odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/cts/$(1).odb $(2)/cts/$(1).rpt,func,SS)
+	$(call openroad_stage,$(1),$(2)/cts,$(1),clock_tree.tcl,$(2)/cts/4_1_scan.odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(FLOW_ROOT)/flow/scan_buffers.tcl $(4),$(2)/cts/$(1).odb $(2)/cts/$(1).rpt,func,SS)
 	$(call clocked_timing,$(1),$(2)/cts,4_3_timing,$(2)/cts/$(1).odb,$(3) $(4))
 endef
 
@@ -49,6 +49,16 @@ route-port: cts-port
 # Hold misses left after that get buffers, placed and routed on their own.
 eco-port: route-port
 	$(call openroad_stage,mcfe_port,$(PORT_DIR)/eco,5_5_eco,eco.tcl,$(PORT_DIR)/route/mcfe_port.odb,$(PORT_SDC) $(PORT_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl,$(PORT_DIR)/eco/5_5_eco.odb,func,SS)
+	$(call eco_limits,mcfe_port,$(PORT_DIR),$(PORT_SDC))
+
+# ECO LIMITS
+# The ECO's result, extracted, against sign-off's transition, capacitance,
+# setup and hold at each corner. A miss stops the flow here.
+# eco_limits LEVEL DIR EXTRA_INPUTS
+define eco_limits
+	$(foreach corner,SS FF,\
+	  $(call openroad_stage,$(1),$(2)/eco,5_6_limits_$(corner),eco_limits.tcl,$(2)/eco/5_5_eco.odb,$(3),$(2)/eco/5_6_limits_$(corner).rpt,func,$(corner))$(newline))
+endef
 
 final-port: eco-port
 	$(call fill_and_stream,mcfe_port,$(PORT_DIR),,,,$(PORT_DIR)/eco/5_5_eco.odb)
@@ -77,6 +87,18 @@ route-check-top: route-top
 eco-top: route-check-top
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_eco,eco.tcl,$(TOP_DIR)/route/mcfe_top.odb,$(TOP_SDC) $(PORT_VIEWS) $(TOP_DIR)/route/5_3_timing_func_SS.spef $(FLOW_ROOT)/flow/eco_hold.tcl $(TOP_DIR)/route/5_4_check.rpt,$(TOP_DIR)/eco/5_5_eco.odb,func,SS)
 	$(call openroad_stage,mcfe_top,$(TOP_DIR)/eco,5_5_check,route_check.tcl,$(TOP_DIR)/eco/5_5_eco.odb,,$(TOP_DIR)/eco/5_5_check.rpt,func,SS)
+	$(call eco_limits,mcfe_top,$(TOP_DIR),$(TOP_SDC) $(PORT_VIEWS))
 
 final-top: eco-top
 	$(call fill_and_stream,mcfe_top,$(TOP_DIR),$(PORT_VIEWS),$(PORT_DIR)/views/mcfe_port.lef -- $(PORT_STREAM),$(PORT_DIR)/views/mcfe_port.lef $(PORT_STREAM),$(TOP_DIR)/eco/5_5_eco.odb)
+
+# A heavy load on one scan-enable leaf of the partition's ECO result must
+# fail the limits check.
+.PHONY: eco-limits-fails
+eco-limits-fails:
+	mkdir -p $(FLOW_BUILD)/tests/eco_limits
+	! env PROJECT_ROOT=$(FLOW_ROOT) LEVEL=mcfe_port STAGE_DIR=$(FLOW_BUILD)/tests/eco_limits \
+	  INPUT_DB=$(PORT_DIR)/eco/5_5_eco.odb OUTPUT_REPORT=$(FLOW_BUILD)/tests/eco_limits/limits.rpt \
+	  SIGNOFF_MODE=func CORNER=SS ECO_LIMITS_CASE=$(FLOW_ROOT)/tests/cases/eco_limits_heavy_load.tcl \
+	  $(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_limits.tcl
+	grep -q "LIMITS transition: [1-9]" $(FLOW_BUILD)/tests/eco_limits/limits.rpt

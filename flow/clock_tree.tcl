@@ -105,18 +105,15 @@ if {[info procs clock_plan_after_tree] ne ""} {
   clock_plan_after_tree
 }
 
+# SCAN BUFFERS
+source $::env(PROJECT_ROOT)/flow/scan_buffers.tcl
+
 # ELECTRICAL REPAIR
-# The SDC holds scan_en, test_mode and the BIST select constant in each mode,
-# and repair leaves a constant net alone. These nets switch between modes,
-# and scan_en reaches every flop, so their case analysis is lifted for
-# repair_design and the SDC read once more after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set bist_select [get_pins -quiet u_bist_collar/active_q*/QN]
-if {[llength $bist_select]} {
-  unset_case_analysis $bist_select
-}
+# The SDC is read once more after repair_design, with the test constants
+# back.
+lift_test_constants
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 read_sdc $sdc
 detailed_placement
 estimate_parasitics -placement

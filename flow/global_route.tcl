@@ -17,7 +17,6 @@ set_dont_use *_ASAP7_75t_SL
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set congestion_iterations 50
 set repair_on_global_routes 1
-set global_route_slew_margin 0
 set global_route_hold_margin 15
 set level_routing $::env(PROJECT_ROOT)/flow/$level/routing.tcl
 if {[file exists $level_routing]} {
@@ -45,7 +44,9 @@ global_route \
 # placement estimate, which broke hold on input ports after routing. Hold
 # is repaired again here, with the routes' parasitics and a wider margin.
 estimate_parasitics -global_routing
-repair_design -slew_margin $global_route_slew_margin
+lift_test_constants
+repair_design -slew_margin $slew_margin
+restore_test_constants
 if {$repair_on_global_routes} {
   repair_by_mode 5 $global_route_hold_margin
 }

@@ -20,5 +20,12 @@ set max_routing_layer  M6
 set scan_core_chains   {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set scan_ring_chain    13
 
+# HOLD
+# The AXI inputs hold 20 ps more than the partition's own constraints ask,
+# so that the top's hold on them does not rest on its ECO. The top has read
+# +0.3 to +10.2 ps on its AXI valid inputs over three builds of one
+# partition.
+set axi_hold_margin    20.0
+
 # PLACEMENT
 set place_density      0.62   ;# leaves the channels and the band between the macro rows for repair

@@ -23,8 +23,5 @@ set repair_on_global_routes 1
 # path as well, since QN to SI hold slack is 15 to 25 ps even on one leaf
 # net. At 25 ps, with the chains stitched by clock gate, 5,020 endpoints
 # came under repair and it had not finished after 19 minutes, so hold stays
-# at 15 ps and the inputs that routing breaks are left to the ECO stage. The
-# one slew miss left after run 12's ECO (323 ps on a scan net from a flop
-# with no stronger twin) is met by repairing slew to a 20% margin here.
+# at 15 ps and the inputs that routing breaks are left to the ECO stage.
 set global_route_hold_margin 15
-set global_route_slew_margin 20
