@@ -37,6 +37,9 @@ for file in "${inputs[@]}"; do
   fi
 done
 [ $missing -eq 0 ] || exit 1
+# The checkout's own path is left out, so that two checkouts of one commit
+# give each stage the same key.
+root=${0%/flow/stage.sh}
 digest=$(
   {
     for file in "${inputs[@]}"; do
@@ -44,7 +47,7 @@ digest=$(
     done
     printf 'key %s\n' "${keys[@]}"
     printf 'command %s\n' "$*"
-  } | sha256sum | cut -d' ' -f1
+  } | sed "s|$root/|ROOT/|g" | sha256sum | cut -d' ' -f1
 )
 
 # UP TO DATE
