@@ -270,7 +270,7 @@ of earlier grants that have not yet arrived.
 
 The FIFO depth follows from the loop between a write grant and the arbiter
 seeing its space freed. The last beat of a write granted in A leaves the FIFO
-in A+12 at the earliest, and the arbiter sees the freed space in A+13. The
+in A+13 at the earliest, and the arbiter sees the freed space in A+14. The
 boundaries A+4, A+8 and A+12 fall inside this loop, so four writes (16 beats)
 are reserved at once when writes are granted back to back. A 16-beat FIFO keeps
 one write grant every four cycles while ``dram_wd_ready`` is high, and no beat
@@ -431,8 +431,8 @@ P             ``gnt_pull`` at the partition pin (one-cycle pulse)
 P+1 to P+4    write buffer SRAM read for the four beats
 P+3 to P+6    beats on ``wd_*`` (registered, ``wd_last`` on P+6)
 A+8 to A+11   beats leave the row 3 register into the south FIFO
-A+9 to A+12   earliest beats on ``dram_wd_*``
-A+13          arbiter sees the freed FIFO space
+A+10 to A+13  earliest beats on ``dram_wd_*``
+A+14          arbiter sees the freed FIFO space
 ============= ====================================================================
 
 Pulls reach a port in the order of its write grants and at least four cycles
