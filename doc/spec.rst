@@ -339,8 +339,8 @@ RELEASE  ``sleep_req`` low, back to OPEN once ``sleep_ack`` has been seen low
 
 The top moves from OPEN to REQUEST when ``port_idle`` is high, no wake event is
 present, and either the port is disabled or ``IDLE_GATE`` is not zero and
-``port_idle`` has been high for ``IDLE_GATE`` cycles. The gate closes only on
-``sleep_ack``. A wake event, or the port turning busy, sends REQUEST to
+``port_idle`` has been high in OPEN for ``IDLE_GATE`` cycles. The gate closes
+only on ``sleep_ack``. A wake event, or the port turning busy, sends REQUEST to
 RELEASE, and a wake event sends STOPPED to RESTART. The wake events are:
 
 * ``awvalid``, ``wvalid`` or ``arvalid`` of the port, registered at the top
@@ -351,19 +351,29 @@ RELEASE, and a wake event sends STOPPED to RESTART. The wake events are:
   are held open
 * an MBIST run, during which the gates are held open
 
+The idle count starts again from zero only when ``port_idle`` falls, which
+takes a transfer, or when the top leaves OPEN. It is compared with
+``IDLE_GATE`` as it stands, so a configuration update does not restart it, and
+lowering ``IDLE_GATE`` below the count ends the wait at once.
+
 The partition lowers all AXI readies (registered) when ``sleep_req`` rises. It
 raises ``sleep_ack`` when all readies have been low for a full cycle,
 ``port_idle`` is high and the configuration has been loaded since the last
 reset. A transfer taken in the cycle the readies were still high makes the port
 busy, and the acknowledge waits until it is idle again. The partition drops
 ``sleep_ack`` and may raise its readies only after ``sleep_req`` has fallen.
+Because ``sleep_ack`` is registered from the registered ``sleep_req``, it can
+still rise in the first or second cycle with ``sleep_req`` low, and it is low
+from the third. RELEASE ignores it, since it looks at ``sleep_ack`` only from
+its fourth cycle.
 
-A port is disabled in order. With ``port_enable`` low, the partition drops
-``awready`` at once and keeps ``wready`` and ``arready`` until all W beats of
-the bursts it has accepted have arrived, then drops ``arready`` too. It then drains its queue and buffers
-through normal grants, returns all R and B responses, and reports
-``port_idle``. Only then can the gate close. W data is not accepted ahead of
-its AW.
+A port is disabled in order. The partition drops ``awready`` two cycles after
+``port_enable`` falls at its pin, since both the input and the ready are
+registered. It still takes W beats and keeps ``arready`` until all W beats of
+the bursts it has accepted have arrived, then drops ``arready`` too. It then
+drains its queue and buffers through normal grants, returns all R and B
+responses, and reports ``port_idle``. Only then can the gate close. W data is
+not accepted ahead of its AW.
 
 A wake costs the read issue budget nothing, because the readies rise before the
 AR handshake from which the budget is counted.
