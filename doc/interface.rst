@@ -181,9 +181,17 @@ so several narrow beats to one line become one request.
 
 * ``awready`` and ``arready`` are low while the port is in core reset, until
   the configuration has been loaded after a core reset, while the port is
-  disabled (``arready`` only once every accepted write burst has its data), while its clock is stopped or a sleep handshake is in progress,
-  and while the splitter or the queue has no room.
-* ``wready`` is high only for a burst whose AW has been accepted. W beats of
+  disabled (``arready`` only once every accepted write burst has its data),
+  while its clock is stopped or a sleep handshake is in progress, and while
+  the splitter or the queue has no room. A port holds at most 20 write bursts
+  whose B has not been taken: 16 in its response queue, two B responses
+  waiting for ``bready`` and two in the AW buffer. At most two write lines
+  wait in the queue for their W data, so a port accepts at most four bursts
+  ahead of their W data when each is one line (two queued, two in the AW
+  buffer), three when each is two lines and two when they are longer.
+* ``wready`` is high only while W beats are owed to write lines that are
+  already in the command queue. The first W beat of a burst can therefore be
+  taken three cycles after its AW handshake at the earliest. W beats of
   accepted bursts are taken even after the port has been disabled.
 * R beats of one ID come in AR order. Bursts of different IDs may interleave
   at line boundaries (a line returns all its beats together). ``rresp`` is
@@ -226,22 +234,23 @@ An entry may leave unless it is a write whose data is not complete, or it is
 blocked by an older entry of the same port to the same line. The splitter
 keeps reads and writes apart, so a write line that waits for room or for its
 W data never holds back a read. Within each direction a port queues its line
-requests in the order of their address handshakes.
+requests in the order of their address handshakes. A write burst is split
+only after every read burst whose AR handshake came before its AW or in the
+same cycle, so those reads are queued ahead of it.
 
 A read of a line whose youngest older entry in the port is a write still
 waiting for its W data is the one exception. It is queued unblocked and
 outside the line's order, because a master may hold that W data until the
-read returns. Such a read may return the line as it was before that write or
-after it, and after any later write of the line. A read queued after the last
-W beat of every earlier write of its line returns the newest data. A
-single-line write whose AW handshake comes 16 cycles or more before the AR of
-a read of that line, while no other write of the port waits for W data, is
-therefore older than the read.
+read returns. A read returns the newest data if its AR handshake is in a later
+cycle than the last W beat of every earlier write of that line on the same
+port. Otherwise it may return the line as it was before any of those writes
+or after any of them, and after any later write of the line.
+
 Writes can fill at most ``CQ_DEPTH`` minus 8 entries, so reads always find
-room. A row is open in
-a bank from the grant of a request to that row until a grant to another row of
-the bank, counting every port's grants. A port whose clock is stopped misses
-the grants of that time, which costs it row hits and never order.
+room. A row is open in a bank from the grant of a request to that row until a
+grant to another row of the bank, counting every port's grants. A port whose
+clock is stopped misses the grants of that time, which costs it row hits and
+never order.
 
 Requests of different ports have no order. Two writes to one line from two
 ports reach the DRAM controller in grant order, which the arbiter decides. A
