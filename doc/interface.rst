@@ -331,6 +331,9 @@ bits      header word
 7:0       register address
 ========= ======================================================================
 
+No node takes a no-operation frame, and it leaves with acknowledge clear and
+its data word unchanged.
+
 The eight partitions are identical hardened copies, so each counts the node
 field down by one as the frame passes, and a partition takes a frame whose
 field reads 1 on arrival. The last top register adds the eight back, so a frame
@@ -352,6 +355,15 @@ finished, and the held status registers are valid once it reads 0. The bits of
 
 * After a core reset, the core loads every shadow from the ring registers
   before any port raises a ready.
+* The boot load captures the status too. After a core reset with ``rst_n``
+  low for at least 16 cycles, while the ring is out of reset and no update is
+  in progress, it does so before the ports report idle, so ``PORT_STATUS``
+  reads 0xff00 and each partition's ``STATUS[1]`` reads 0 until the next
+  update. After a shorter core reset, or at power-on, it can find the ports
+  idle already.
+* From at most four ``ring_clk`` cycles after ``rst_n`` falls until its boot
+  load ends, ``STATUS[0]`` of every node reads 1 and configuration writes to
+  it are ignored.
 * At power-on the ring side must have been reset first: ``ring_rst_n`` low
   for at least 8 ``ring_clk`` cycles, and ``rst_n`` released no earlier than
   ``ring_rst_n``.
@@ -408,17 +420,19 @@ address      name          bits    reset   use
 ============ ============= ======= ======= =====================================
 
 The BIST_FAIL bits are, from bit 0: command queue, write data low, write data
-high, write strobes, read data low, read data high.
+high, write strobes, read data low, read data high. Status registers ignore
+writes.
 
 Port disable, clock stop and wake
 ---------------------------------
 
 Clearing a port's bit in ``PORT_ENABLE`` (and updating) disables it in order.
-The port drops ``awready`` at once. It keeps ``arready`` until every burst it
-has accepted has all its W beats, because a copying master may hold its W data
-until a read returns, and then drops it. It drains its queue and buffers
-through the normal grants, returns every R and B, and raises ``port_idle``. The top then stops
-its clock. Setting the bit again restarts the clock and the port raises its
+The port drops ``awready`` two cycles after ``port_enable`` falls at its pin,
+since both the input and the ready are registered. It keeps ``arready`` until
+every burst it has accepted has all its W beats, because a copying master may
+hold its W data until a read returns, and then drops it. It drains its queue
+and buffers through the normal grants, returns every R and B, and raises
+``port_idle``. The top then stops its clock. Setting the bit again restarts the clock and the port raises its
 readies.
 
 With ``IDLE_GATE`` set, an enabled port whose ``port_idle`` has been high for
@@ -439,15 +453,15 @@ Writing ``CONTROL = 3`` to the top starts the march test with the update. It
 starts only if every port was already disabled by an earlier update and is
 idle. A port disabled by the same update could still take a transfer in the
 cycles before its readies drop, which the test would then destroy. Otherwise
-the start is refused, ``STATUS[3]`` is set and nothing else changes. The test
-runs March C- with a solid and a checkerboard background on all 48 macros at
-once, then sets ``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the
-core cycles from start to done in ``MBIST_CYCLES``. The sequence is a wait of
-8 cycles, one clear cycle, 1,280 operations for each background, 8 cycles of
-drain and 8 of flush, so ``MBIST_CYCLES`` reads 2,585. The fail flag of each macro
-is read from its partition's ``BIST_FAIL`` after an update of that node. The
-queues and buffers are empty when the test ends, and a port can then be
-enabled again.
+the start is refused, ``STATUS[3]`` is set and nothing else changes. A start
+while a march runs is refused and does not disturb it. The test runs March C-
+with a solid and a checkerboard background on all 48 macros at once, then sets
+``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the core cycles from
+start to done in ``MBIST_CYCLES``. The sequence is a wait of 8 cycles, one
+clear cycle, 1,280 operations for each background, 8 cycles of drain and 8 of
+flush, so ``MBIST_CYCLES`` reads 2,585. The fail flag of each macro is read
+from its partition's ``BIST_FAIL`` after an update of that node. The queues and
+buffers are empty when the test ends, and a port can then be enabled again.
 
 Bench figures
 -------------
