@@ -181,9 +181,17 @@ so several narrow beats to one line become one request.
 
 * ``awready`` and ``arready`` are low while the port is in core reset, until
   the configuration has been loaded after a core reset, while the port is
-  disabled (``arready`` only once every accepted write burst has its data), while its clock is stopped or a sleep handshake is in progress,
-  and while the splitter or the queue has no room.
-* ``wready`` is high only for a burst whose AW has been accepted. W beats of
+  disabled (``arready`` only once every accepted write burst has its data),
+  while its clock is stopped or a sleep handshake is in progress, and while
+  the splitter or the queue has no room. A port holds at most 20 write bursts
+  whose B has not been taken: 16 in its response queue, two B responses
+  waiting for ``bready`` and two in the AW buffer. At most two write lines
+  wait in the queue for their W data, so a port accepts at most four bursts
+  ahead of their W data when each is one line (two queued, two in the AW
+  buffer), three when each is two lines and two when they are longer.
+* ``wready`` is high only while W beats are owed to write lines that are
+  already in the command queue. The first W beat of a burst can therefore be
+  taken three cycles after its AW handshake at the earliest. W beats of
   accepted bursts are taken even after the port has been disabled.
 * R beats of one ID come in AR order. Bursts of different IDs may interleave
   at line boundaries (a line returns all its beats together). ``rresp`` is
@@ -226,22 +234,23 @@ An entry may leave unless it is a write whose data is not complete, or it is
 blocked by an older entry of the same port to the same line. The splitter
 keeps reads and writes apart, so a write line that waits for room or for its
 W data never holds back a read. Within each direction a port queues its line
-requests in the order of their address handshakes.
+requests in the order of their address handshakes. A write burst is split
+only after every read burst whose AR handshake came before its AW or in the
+same cycle, so those reads are queued ahead of it.
 
 A read of a line whose youngest older entry in the port is a write still
 waiting for its W data is the one exception. It is queued unblocked and
 outside the line's order, because a master may hold that W data until the
-read returns. Such a read may return the line as it was before that write or
-after it, and after any later write of the line. A read queued after the last
-W beat of every earlier write of its line returns the newest data. A
-single-line write whose AW handshake comes 16 cycles or more before the AR of
-a read of that line, while no other write of the port waits for W data, is
-therefore older than the read.
+read returns. A read returns the newest data if its AR handshake is in a later
+cycle than the last W beat of every earlier write of that line on the same
+port. Otherwise it may return the line as it was before any of those writes
+or after any of them, and after any later write of the line.
+
 Writes can fill at most ``CQ_DEPTH`` minus 8 entries, so reads always find
-room. A row is open in
-a bank from the grant of a request to that row until a grant to another row of
-the bank, counting every port's grants. A port whose clock is stopped misses
-the grants of that time, which costs it row hits and never order.
+room. A row is open in a bank from the grant of a request to that row until a
+grant to another row of the bank, counting every port's grants. A port whose
+clock is stopped misses the grants of that time, which costs it row hits and
+never order.
 
 Requests of different ports have no order. Two writes to one line from two
 ports reach the DRAM controller in grant order, which the arbiter decides. A
@@ -322,6 +331,9 @@ bits      header word
 7:0       register address
 ========= ======================================================================
 
+No node takes a no-operation frame, and it leaves with acknowledge clear and
+its data word unchanged.
+
 The eight partitions are identical hardened copies, so each counts the node
 field down by one as the frame passes, and a partition takes a frame whose
 field reads 1 on arrival. The last top register adds the eight back, so a frame
@@ -343,6 +355,15 @@ finished, and the held status registers are valid once it reads 0. The bits of
 
 * After a core reset, the core loads every shadow from the ring registers
   before any port raises a ready.
+* The boot load captures the status too. After a core reset with ``rst_n``
+  low for at least 16 cycles, while the ring is out of reset and no update is
+  in progress, it does so before the ports report idle, so ``PORT_STATUS``
+  reads 0xff00 and each partition's ``STATUS[1]`` reads 0 until the next
+  update. After a shorter core reset, or at power-on, it can find the ports
+  idle already.
+* From at most four ``ring_clk`` cycles after ``rst_n`` falls until its boot
+  load ends, ``STATUS[0]`` of every node reads 1 and configuration writes to
+  it are ignored.
 * At power-on the ring side must have been reset first: ``ring_rst_n`` low
   for at least 8 ``ring_clk`` cycles, and ``rst_n`` released no earlier than
   ``ring_rst_n``.
@@ -399,17 +420,19 @@ address      name          bits    reset   use
 ============ ============= ======= ======= =====================================
 
 The BIST_FAIL bits are, from bit 0: command queue, write data low, write data
-high, write strobes, read data low, read data high.
+high, write strobes, read data low, read data high. Status registers ignore
+writes.
 
 Port disable, clock stop and wake
 ---------------------------------
 
 Clearing a port's bit in ``PORT_ENABLE`` (and updating) disables it in order.
-The port drops ``awready`` at once. It keeps ``arready`` until every burst it
-has accepted has all its W beats, because a copying master may hold its W data
-until a read returns, and then drops it. It drains its queue and buffers
-through the normal grants, returns every R and B, and raises ``port_idle``. The top then stops
-its clock. Setting the bit again restarts the clock and the port raises its
+The port drops ``awready`` two cycles after ``port_enable`` falls at its pin,
+since both the input and the ready are registered. It keeps ``arready`` until
+every burst it has accepted has all its W beats, because a copying master may
+hold its W data until a read returns, and then drops it. It drains its queue
+and buffers through the normal grants, returns every R and B, and raises
+``port_idle``. The top then stops its clock. Setting the bit again restarts the clock and the port raises its
 readies.
 
 With ``IDLE_GATE`` set, an enabled port whose ``port_idle`` has been high for
@@ -430,15 +453,15 @@ Writing ``CONTROL = 3`` to the top starts the march test with the update. It
 starts only if every port was already disabled by an earlier update and is
 idle. A port disabled by the same update could still take a transfer in the
 cycles before its readies drop, which the test would then destroy. Otherwise
-the start is refused, ``STATUS[3]`` is set and nothing else changes. The test
-runs March C- with a solid and a checkerboard background on all 48 macros at
-once, then sets ``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the
-core cycles from start to done in ``MBIST_CYCLES``. The sequence is a wait of
-8 cycles, one clear cycle, 1,280 operations for each background, 8 cycles of
-drain and 8 of flush, so ``MBIST_CYCLES`` reads 2,585. The fail flag of each macro
-is read from its partition's ``BIST_FAIL`` after an update of that node. The
-queues and buffers are empty when the test ends, and a port can then be
-enabled again.
+the start is refused, ``STATUS[3]`` is set and nothing else changes. A start
+while a march runs is refused and does not disturb it. The test runs March C-
+with a solid and a checkerboard background on all 48 macros at once, then sets
+``STATUS[2]``, with ``STATUS[4]`` if any macro failed and the core cycles from
+start to done in ``MBIST_CYCLES``. The sequence is a wait of 8 cycles, one
+clear cycle, 1,280 operations for each background, 8 cycles of drain and 8 of
+flush, so ``MBIST_CYCLES`` reads 2,585. The fail flag of each macro is read
+from its partition's ``BIST_FAIL`` after an update of that node. The queues and
+buffers are empty when the test ends, and a port can then be enabled again.
 
 Bench figures
 -------------
