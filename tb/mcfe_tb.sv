@@ -302,6 +302,7 @@ module mcfe_tb;
           board.fail("dram_cmd_* changed while valid and not ready");
         if (dram_cmd_valid && (!cmd_was_valid || cmd_was_taken)) cmd_valid_start = board.cycle;
         if (dram_cmd_valid && dram_cmd_ready) begin
+          if (!dram_cmd_write) read_after_write(int'(dram_cmd_tag[7:5]), command_line(dram_cmd_row, dram_cmd_bank, dram_cmd_col));
           board.dram_command(dram_cmd_write, dram_cmd_bank, dram_cmd_row, dram_cmd_col, dram_cmd_class,
                              dram_cmd_urgent, dram_cmd_tag, cmd_valid_start);
           commands_accepted++;
@@ -318,6 +319,9 @@ module mcfe_tb;
         if (dram_wd_valid && dram_wd_ready) board.dram_write_beat(dram_wd_data, dram_wd_mask, dram_wd_last);
         wd_held = dram_wd_valid && !dram_wd_ready;
         wd_held_fields = {dram_wd_data, dram_wd_mask, dram_wd_last};
+
+        // READ ADDRESSES
+        for (int port = 0; port < PORTS; port++) if (arvalid[port] && arready[port]) note_open_writes(port);
 
         // READ DATA READY
         if (reset_high_cycles > 64 && !dram_rd_ready) board.fail("dram_rd_ready low outside core reset");
@@ -353,6 +357,63 @@ module mcfe_tb;
       end
     end
   end
+
+  // SAME-PORT READ AFTER WRITE
+  // A read owes the order only if every earlier write of its line on the port had its last W beat before the
+  // AR. Lines with an earlier write still open at an AR are noted by port, AR cycle and line.
+  bit open_write_lines[string];
+
+  function automatic string open_write_key(int port, longint cycle, line_t line);
+    return $sformatf("%0d %0d %h", port, cycle, line);
+  endfunction
+
+  // W beats and addresses of the AR's own cycle may be counted by the masters before or after this runs,
+  // and both ways leave them out of the earlier writes.
+  function automatic void note_open_writes(int port);
+    foreach (board.write_order[port][index]) begin
+      Burst burst;
+      burst = board.write_order[port][index];
+      if (burst.accept_cycle < board.cycle && (burst.w_sent < burst.length || burst.w_last_cycle >= board.cycle))
+        foreach (burst.segments[part]) open_write_lines[open_write_key(port, board.cycle, burst.segments[part].line)] = 1'b1;
+    end
+  endfunction
+
+  // The write that the read taken in its AR cycle must follow and that has not reached DRAM, or null.
+  function automatic Segment owed_write(int port, Segment read_line);
+    longint taken;
+    taken = read_line.burst.accept_cycle;
+    if (open_write_lines.exists(open_write_key(port, taken, read_line.line))) return null;
+    foreach (board.write_waiting[port][index])
+      if (board.write_waiting[port][index].line == read_line.line && board.write_waiting[port][index].burst.accept_cycle < taken)
+        return board.write_waiting[port][index];
+    return null;
+  endfunction
+
+  // The scoreboard pairs a command with the oldest waiting read of its port and line, but it can belong to
+  // any of them. The order fails only if no waiting read of the line may take the command. Verilator keeps
+  // class handles of a function between calls, so they are cleared first.
+  function automatic void read_after_write(int port, line_t line);
+    Segment first_read;
+    Segment first_owed;
+    first_read = null;
+    first_owed = null;
+    foreach (board.read_waiting[port][index]) begin
+      Segment read_line;
+      Segment owed;
+      read_line = board.read_waiting[port][index];
+      if (read_line.line != line) continue;
+      owed = owed_write(port, read_line);
+      if (owed == null) return;
+      if (first_read == null) begin
+        first_read = read_line;
+        first_owed = owed;
+      end
+    end
+    if (first_read != null)
+      board.fail($sformatf("port %0d: read ID %0d of line %h, AR in cycle %0d, reached DRAM before write ID %0d of the line, AW in cycle %0d and last W beat in cycle %0d",
+                           port, first_read.burst.id, line, first_read.burst.accept_cycle, first_owed.burst.id,
+                           first_owed.burst.accept_cycle, first_owed.burst.w_last_cycle));
+  endfunction
 
   // FEEDER
   always @(posedge clk) begin
