@@ -52,7 +52,10 @@
       "+test=disable",
       "+test=qos",
       "+test=deadlock",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=order_w",
+      "+test=order_slot",
+      "+test=idle_poll"
     ]
   },
   "spec": "doc/spec.rst",

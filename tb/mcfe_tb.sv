@@ -2359,6 +2359,233 @@ module mcfe_tb;
     end
   endtask
 
+  // STALE READS
+  localparam int STALE_PORT = 2;
+  localparam bit [31:0] STALE_LINE = 32'h07d0_19c0;   // bank 3, row 4000
+
+  function automatic bit [511:0] returned_line(Burst burst, int part);
+    return {burst.rdata[4*part + 3], burst.rdata[4*part + 2], burst.rdata[4*part + 1], burst.rdata[4*part]};
+  endfunction
+
+  task automatic wait_written(input Burst bursts[$], input int limit, input string what);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1'b1;
+      foreach (bursts[index]) if (!bursts[index].accepted || bursts[index].w_sent < bursts[index].length) all = 1'b0;
+    end while (!all && waited < limit);
+    foreach (bursts[index])
+      if (!bursts[index].accepted || bursts[index].w_sent < bursts[index].length)
+        board.fail($sformatf("%s: %s has %0d W beats taken after %0d cycles", what, bursts[index].describe(),
+                             bursts[index].w_sent, limit));
+  endtask
+
+  // Complete writes of two lines and of one line, to lines of their own, fill the port's write share or its
+  // B entries while the command path is held.
+  task automatic fill_writes(input int doubles, input int singles, input int row, input string what);
+    Burst fill[$];
+    hold_reads_ahead(7, 0, row);
+    for (int index = 0; index < doubles + singles; index++)
+      fill.push_back(write(STALE_PORT, 6'(index % 4), at(row + 1 + index, index % 16, 0), (index < doubles) ? 8 : 4, 4));
+    wait_written(fill, 800, what);
+    step(8);
+  endtask
+
+  task automatic test_order_w();
+    read_behind_waiting_write("one beat behind 16 B entries", 0, 16, STALE_LINE, 1, 1, 4100);
+    read_behind_waiting_write("one beat behind the write share", 12, 0, STALE_LINE + 32'h80, 1, 1, 4200);
+    read_behind_waiting_write("two beats behind 16 B entries", 0, 16, STALE_LINE + 32'hc0, 2, 1, 4300);
+    read_behind_waiting_write("two beats behind the write share", 12, 0, STALE_LINE + 32'h100, 2, 1, 4400);
+    read_behind_waiting_write("three beats over two lines, 23 writes queued", 11, 1, STALE_LINE + 32'h3d, 3, 2, 4500);
+
+    // read split as its line's write is queued
+    queue_write(STALE_PORT + 1, PORT_TYPE, 16'd1);
+    queue_write(STALE_PORT + 1, READ_TIMEOUT, 16'd1);
+    queue_write(STALE_PORT + 1, WRITE_TIMEOUT, 16'd255);
+    ring_flush();
+    update(STALE_PORT + 1);
+    for (int offset = 40; offset >= 0; offset--) read_as_write_queued(offset, 4600 + 16 * offset);
+    queue_write(STALE_PORT + 1, PORT_TYPE, 16'd2);
+    queue_write(STALE_PORT + 1, READ_TIMEOUT, 16'd16);
+    queue_write(STALE_PORT + 1, WRITE_TIMEOUT, 16'd16);
+    ring_flush();
+    update(STALE_PORT + 1);
+  endtask
+
+  function automatic bit complete_before(Burst written, Burst reader);
+    return written.w_sent == written.length && written.w_last_cycle < reader.accept_cycle;
+  endfunction
+
+  // The write's line waits to be split, and the master offers its W beats at once. The read of its lines
+  // comes 100 cycles later and must return them with the write if its W beats were all taken by then.
+  task automatic read_behind_waiting_write(input string what, input int doubles, input int singles, input bit [31:0] target,
+                                           input int beats, input int read_lines, input int row);
+    Burst written;
+    Burst reader;
+    Burst single[$];
+    bit [511:0] original[$];
+    fill_writes(doubles, singles, row, what);
+    for (int part = 0; part < read_lines; part++) original.push_back(board.line_value(line_of(target) + line_t'(part)));
+    written = write(STALE_PORT, 6'd5, target, beats, 4);
+    single.push_back(written);
+    wait_accepted(single, 200, what);
+    step(100 + beats);
+    reader = read(STALE_PORT, 6'd6, {line_of(target), 6'd0}, 4 * read_lines, 4);
+    single.delete();
+    single.push_back(reader);
+    wait_accepted(single, 200, what);
+    step(40);
+    dram.cmd_stall = 1'b0;
+    wait_done(reader, 2000, what);
+    wait_done(written, 2000, what);
+    wait_quiet(3000, what);
+    $display("order_w: %s: write AW %0d, wlast %0d, read AR %0d", what, written.accept_cycle, written.w_last_cycle,
+             reader.accept_cycle);
+    if (!complete_before(written, reader)) $display("order_w: %s: W held back past the AR, no order owed", what);
+    for (int part = 0; part < read_lines; part++) begin
+      line_t line;
+      bit [511:0] expected;
+      line = line_of(target) + line_t'(part);
+      expected = overlay(original[part], line, written);
+      $display("order_w: %s: line %h write issued %0d, read issued %0d", what, line,
+               written.segments[written.segments.size() - read_lines + part].issue_cycle, reader.segments[part].issue_cycle);
+      if (reader.done && complete_before(written, reader) && returned_line(reader, part) != expected)
+        board.fail($sformatf("%s: read of line %h taken %0d cycles after wlast returned the line without the write", what,
+                             line, reader.accept_cycle - written.w_last_cycle));
+      if (reader.done && returned_line(reader, part) != expected && returned_line(reader, part) != original[part])
+        board.fail($sformatf("%s: read of line %h returned neither the old nor the new data", what, line));
+    end
+  endtask
+
+  // A complete write of the line fills the write share, and a one-beat write of the line waits behind it.
+  // The read's AR follows the release of the command channel by the given offset, which moves its split
+  // across the cycles in which the waiting write is queued and takes its data. Reads of the port turn
+  // urgent after one unit and writes never do, so a read that is not held behind both writes passes them.
+  task automatic read_as_write_queued(input int offset, input int row);
+    string what;
+    bit [31:0] target;
+    bit [511:0] original;
+    Burst older;
+    Burst written;
+    Burst reader;
+    Burst single[$];
+    what = $sformatf("read %0d cycles after the release", offset);
+    target = at(row, 5, 3);
+    original = board.line_value(line_of(target));
+    fill_writes(11, 1, row, what);
+    older = write(STALE_PORT, 6'd4, target, 4, 4);
+    single.push_back(older);
+    wait_written(single, 200, what);
+    written = write(STALE_PORT, 6'd5, target, 1, 4);
+    single.delete();
+    single.push_back(written);
+    wait_accepted(single, 200, what);
+    step(100);
+    reader = new(STALE_PORT, 1'b0, 6'd6, target, 4, 4, 2'd1);
+    reader.not_before = masters[STALE_PORT].cycle + longint'(offset);
+    masters[STALE_PORT].ar_queue.push_back(reader);
+    dram.cmd_stall = 1'b0;
+    wait_done(reader, 2000, what);
+    wait_done(written, 2000, what);
+    wait_quiet(3000, what);
+    $display("order_w: %s: writes issued %0d and %0d, wlast %0d, read AR %0d issued %0d", what, older.segments[0].issue_cycle,
+             written.segments[0].issue_cycle, written.w_last_cycle, reader.accept_cycle, reader.segments[0].issue_cycle);
+    if (reader.done && complete_before(written, reader) &&
+        read_value(reader) != overlay(overlay(original, line_of(target), older), line_of(target), written))
+      board.fail($sformatf("%s: read taken after the last W beat of two writes of its line returned older data", what));
+  endtask
+
+  // A read waits for a read slot while two complete writes of its line are queued. A third write of the line,
+  // whose AW follows the AR and whose W data waits for the read, is queued first.
+  task automatic test_order_slot();
+    Burst slow[$];
+    Burst first;
+    Burst second;
+    Burst third;
+    Burst reader;
+    Burst single[$];
+    bit [511:0] original;
+    bit [511:0] expected;
+    int waited;
+    bit issued;
+
+    // every read slot held by slow reads
+    dram.latency_min = 400;
+    dram.latency_max = 400;
+    for (int index = 0; index < 8; index++) slow.push_back(read(STALE_PORT, 6'(index % 4), at(4700 + index, index, 0), 16, 4));
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      issued = 1'b1;
+      foreach (slow[index]) foreach (slow[index].segments[part]) if (!slow[index].segments[part].issued) issued = 1'b0;
+    end while (!issued && waited < 1000);
+    if (!issued) board.fail("slow reads not all issued");
+    dram.latency_min = 12;
+    dram.latency_max = 20;
+    hold_reads_ahead(7, 0, 4710);
+
+    // two complete writes, the read and a write without data
+    original = board.line_value(line_of(STALE_LINE));
+    first = write(STALE_PORT, 6'd1, STALE_LINE, 4, 4);
+    second = write(STALE_PORT, 6'd2, STALE_LINE, 4, 4);
+    single.push_back(first);
+    single.push_back(second);
+    wait_written(single, 200, "writes ahead of a read waiting for a slot");
+    step(8);
+    reader = read(STALE_PORT, 6'd4, STALE_LINE, 4, 4);
+    single.delete();
+    single.push_back(reader);
+    wait_accepted(single, 200, "read waiting for a slot");
+    third = write(STALE_PORT, 6'd3, STALE_LINE, 4, 4);
+    third.w_after = reader;
+    single.delete();
+    single.push_back(third);
+    wait_accepted(single, 200, "write whose data waits for the read");
+
+    // slots freed, then grants
+    wait_done(slow[0], 1000, "slow read");
+    step(40);
+    dram.cmd_stall = 1'b0;
+    wait_done(reader, 2000, "read that waited for a slot");
+    wait_done(third, 2000, "write whose data waited for the read");
+    wait_quiet(3000, "read that waited for a slot");
+    $display("order_slot: AW %0d, %0d and %0d, read AR %0d after wlast %0d of the second write", first.accept_cycle,
+             second.accept_cycle, third.accept_cycle, reader.accept_cycle, second.w_last_cycle);
+    $display("order_slot: writes issued %0d, %0d and %0d, read issued %0d", first.segments[0].issue_cycle,
+             second.segments[0].issue_cycle, third.segments[0].issue_cycle, reader.segments[0].issue_cycle);
+    expected = overlay(overlay(original, line_of(STALE_LINE), first), line_of(STALE_LINE), second);
+    if (reader.done && read_value(reader) != expected && read_value(reader) != overlay(expected, line_of(STALE_LINE), third))
+      board.fail("a read that waited for a slot returned its line without the second write, whose last W beat came before its AR");
+  endtask
+
+  // IDLE COUNT UNDER STATUS POLLING
+  // Polls that start this long into the idle spell must find every port stopped.
+  localparam int POLL_GATE = 3000;
+  localparam int POLL_BOUND = POLL_GATE + 300;
+
+  task automatic test_idle_poll();
+    longint start;
+    ring_write(TOP, IDLE_GATE, 16'(POLL_GATE));
+    update(TOP);
+    start = board.cycle;
+    for (int poll = 1; poll <= 10; poll++) begin
+      bit [15:0] status;
+      longint sent;
+      while (board.cycle < start + longint'(1500 * poll)) @(posedge clk);
+      sent = board.cycle - start;
+      update(TOP);
+      ring_read(TOP, PORT_STATUS, status);
+      $display("idle_poll: update %0d cycles into the idle spell, PORT_STATUS %h", sent, status);
+      if (sent >= longint'(POLL_BOUND) && status != 16'h00ff)
+        board.fail($sformatf("PORT_STATUS %h at an update %0d cycles into the idle spell, IDLE_GATE %0d, expected 00ff", status,
+                             sent, POLL_GATE));
+    end
+  endtask
+
   // RANDOM
 
   task automatic test_random();
@@ -2444,6 +2671,9 @@ module mcfe_tb;
       "qos": test_qos();
       "deadlock": test_deadlock();
       "random": test_random();
+      "order_w": test_order_w();
+      "order_slot": test_order_slot();
+      "idle_poll": test_idle_poll();
       default: board.fail($sformatf("no run named '%s'", test_name));
     endcase
     finish_run(1'b1);
