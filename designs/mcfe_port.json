@@ -52,10 +52,7 @@
       "+test=disable",
       "+test=qos",
       "+test=deadlock",
-      "+test=random +seed=1",
-      "+test=order_w",
-      "+test=order_slot",
-      "+test=idle_poll"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

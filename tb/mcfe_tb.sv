@@ -2639,7 +2639,7 @@ module mcfe_tb;
     ring_defaults();
     for (int node = 0; node < 9; node++) shadows_from_ring(node);
     case (test_name)
-      "workload", "latency", "idle", "ordering", "deadlock": watchdog_cycles = 40000;
+      "workload", "latency", "deadlock": watchdog_cycles = 40000;
       default: watchdog_cycles = 80000;
     endcase
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
@@ -2658,7 +2658,10 @@ module mcfe_tb;
       "workload": test_workload();
       "latency": test_latency();
       "mbist": test_mbist();
-      "idle": test_idle();
+      "idle": begin
+        test_idle_poll();
+        test_idle();
+      end
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "backpressure": begin
@@ -2666,14 +2669,15 @@ module mcfe_tb;
         test_ready_patterns();
       end
       "ready_patterns": test_ready_patterns();
-      "ordering": test_ordering();
+      "ordering": begin
+        test_order_w();
+        test_order_slot();
+        test_ordering();
+      end
       "disable": test_disable();
       "qos": test_qos();
       "deadlock": test_deadlock();
       "random": test_random();
-      "order_w": test_order_w();
-      "order_slot": test_order_slot();
-      "idle_poll": test_idle_poll();
       default: board.fail($sformatf("no run named '%s'", test_name));
     endcase
     finish_run(1'b1);
