@@ -4,6 +4,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../../build/model}
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-4}
 
 if [ $# -eq 0 ]; then
     set -- "$here/messages.m" "$here/pipeline.m"
@@ -17,7 +18,10 @@ for model in "$@"; do
     log=$build/$name.log
 
     # Packed states cost more time than the memory they save at this size.
-    if ! rumur --pack-state off --set-capacity 2000000000 --output "$build/$name.c" "$model"; then
+    # rumur divides the capacity by the pointer and state sizes, so 64 GB
+    # gives a first table of 64M slots (512 MB) that neither model outgrows.
+    if ! rumur --threads "$threads" --pack-state off --set-capacity 64000000000 \
+            --output "$build/$name.c" "$model"; then
         echo "$name: rumur failed"
         status=1
         continue
