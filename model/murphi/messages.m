@@ -10,6 +10,10 @@ const
   FIFO_WRITES: 1;         -- south write data FIFO, in whole writes
   BEATS: 4;
 
+  -- ORDERING RULES (false gives the port before the repair)
+  W_AFTER_QUEUE: true;            -- W only for queued writes, in AW order
+  READS_SPLIT_FIRST: true;        -- an AW is split after every AR taken before it
+
 type
   AxiId: scalarset(2);
   Line: scalarset(2);     -- two lines in two banks
@@ -48,6 +52,9 @@ type
     burst: WriteIndex;            -- writes
     line: Line;
     left: BurstLength;
+    after_read: boolean;          -- writes, an earlier AR is still unsplit
+    follows: 0..MAX_WRITES;       -- reads, checker only
+    follows_next: 0..MAX_WRITES;  -- the same for the second line
   end;
 
   WriteBurst: record
@@ -66,6 +73,7 @@ type
     tail: boolean;                -- youngest entry of its line's chain
     blocked: boolean;
     blocker: EntryIndex;          -- the entry it waits for
+    follows: 0..MAX_WRITES;       -- reads, checker only
   end;
 
   SlotState: enum { FREE, WAITING, READY };
@@ -78,6 +86,12 @@ type
     value: Bit;
     behind: boolean;              -- linked behind an older slot of its ID
     previous: Slot;
+  end;
+
+  WBuffer: record
+    valid: boolean;
+    value: Bit;
+    line: Line;                   -- checker only
   end;
 
   Pull: record
@@ -112,6 +126,7 @@ var
   slots: array [Slot] of ReadSlot;
   tail_valid: array [AxiId] of boolean;
   tail: array [AxiId] of Slot;
+  w_buffer: WBuffer;                           -- only before the repair
   pulls: array [0..FIFO_WRITES-1] of Pull;
   pull_count: 0..FIFO_WRITES;
 
@@ -123,7 +138,7 @@ var
   -- checker
   latest: array [Line] of Bit;                 -- value of the last AW to the line
   pending: array [Line] of 0..MAX_WRITES;      -- writes to the line without B
-  draining: boolean;                           -- no new transfers from here on
+  ungranted: array [Line] of 0..MAX_WRITES;    -- accepted writes not yet granted
 
 -- HELPERS
 
@@ -172,6 +187,34 @@ begin
     return EXPECT_0;
   end;
   return EXPECT_1;
+end;
+
+-- A read whose AR came after the last W beat of every earlier write of its
+-- line must be granted after those writes. It counts the ones not yet granted.
+function follows_of(line: Line): 0..MAX_WRITES;
+begin
+  if own_expect(line) = EXPECT_ANY then
+    return 0;
+  end;
+  return ungranted[line];
+end;
+
+procedure write_granted(line: Line);
+begin
+  ungranted[line] := ungranted[line] - 1;
+  if read_split.valid then
+    if read_split.line = line & read_split.follows > 0 then
+      read_split.follows := read_split.follows - 1;
+    end;
+    if read_split.left = 2 & other(read_split.line) = line & read_split.follows_next > 0 then
+      read_split.follows_next := read_split.follows_next - 1;
+    end;
+  end;
+  for i: EntryIndex do
+    if i < queue_count & !queue[i].write & queue[i].line = line & queue[i].follows > 0 then
+      queue[i].follows := queue[i].follows - 1;
+    end;
+  end;
 end;
 
 function queued_writes(): 0..QUEUE_DEPTH;
@@ -341,10 +384,14 @@ end;
 -- The AR and AW handshakes hand the burst straight to the splitter.
 -- A DMA-style master holds the W data of a copy until its next read returns.
 -- It keeps room for that read, and a disabled port still takes it.
+function ar_room(): boolean;
+begin
+  return read_count < MAX_READS & read_count + write_count < MAX_BURSTS & !read_split.valid;
+end;
+
 ruleset id: AxiId; line: Line; length: BurstLength do
   rule "master sends AR"
-    read_count < MAX_READS & read_count + write_count < MAX_BURSTS & !read_split.valid
-    & (draining -> dma_read_owed() & missing_w())
+    ar_room()
   ==>
   begin
     alias r: reads[read_count] do
@@ -367,13 +414,20 @@ ruleset id: AxiId; line: Line; length: BurstLength do
     undefine read_split.burst;
     read_split.line := line;
     read_split.left := length;
+    undefine read_split.after_read;
+    read_split.follows := follows_of(line);
+    if length = 2 then
+      read_split.follows_next := follows_of(other(line));
+    else
+      undefine read_split.follows_next;
+    end;
   end;
 end;
 
 -- Every write changes the first line's data, so a stale read shows.
 ruleset id: AxiId; line: Line; length: BurstLength; hold: boolean do
   rule "master sends AW"
-    write_count < MAX_WRITES & read_count + write_count < MAX_BURSTS & !write_split.valid & !draining
+    write_count < MAX_WRITES & read_count + write_count < MAX_BURSTS & !write_split.valid
     & (hold -> !dma_read_owed())
     & (hold | dma_read_owed() -> read_count < MAX_READS & read_count + write_count + 1 < MAX_BURSTS)
   ==>
@@ -393,6 +447,7 @@ ruleset id: AxiId; line: Line; length: BurstLength; hold: boolean do
       if i < length then
         latest[line_of(line, i)] := value;
         pending[line_of(line, i)] := pending[line_of(line, i)] + 1;
+        ungranted[line_of(line, i)] := ungranted[line_of(line, i)] + 1;
         relax_reads(line_of(line, i));
       end;
     end;
@@ -404,42 +459,122 @@ ruleset id: AxiId; line: Line; length: BurstLength; hold: boolean do
     write_split.burst := burst_count;
     write_split.line := line;
     write_split.left := length;
+    write_split.after_read := READS_SPLIT_FIRST & read_split.valid;
+    undefine write_split.follows;
+    undefine write_split.follows_next;
     burst_count := burst_count + 1;
   end;
 end;
 
 -- W data goes out in AW order, so a held write stops every later one.
--- wready is high only while a queued write waits for its data.
-rule "master sends W"
-  exists w: WriteIndex do
+function w_owed(): boolean;
+begin
+  return exists w: WriteIndex do
     w < write_count & writes[w].sent < writes[w].length & !writes[w].hold
     & forall v: WriteIndex do v < w -> writes[v].sent = writes[v].length end
-  end
-  & exists k: EntryIndex do k < queue_count & queue[k].write & !queue[k].complete end
-==>
-var w: WriteIndex; k: EntryIndex;
+  end;
+end;
+
+function next_w(): WriteIndex;
+var w: WriteIndex;
 begin
   w := 0;
   while writes[w].sent = writes[w].length do
     w := w + 1;
   end;
+  return w;
+end;
+
+function waiting_for_w(): boolean;
+begin
+  return exists k: EntryIndex do k < queue_count & queue[k].write & !queue[k].complete end;
+end;
+
+function first_without_data(): EntryIndex;
+var k: EntryIndex;
+begin
   k := 0;
   while !(queue[k].write & !queue[k].complete) do
     k := k + 1;
   end;
+  return k;
+end;
+
+-- wready is high only while a queued write waits for its data.
+function w_to_queue(): boolean;
+begin
+  return W_AFTER_QUEUE & w_owed() & waiting_for_w();
+end;
+
+-- Before the repair wready was high whenever an accepted AW lacked data and
+-- the buffer had room, whether or not the write was queued.
+function w_to_buffer(): boolean;
+begin
+  return !W_AFTER_QUEUE & w_owed() & !w_buffer.valid;
+end;
+
+function buffer_to_queue(): boolean;
+begin
+  return !W_AFTER_QUEUE & w_buffer.valid & waiting_for_w();
+end;
+
+rule "master sends W"
+  w_to_queue()
+==>
+var w: WriteIndex; k: EntryIndex;
+begin
+  w := next_w();
+  k := first_without_data();
   assert queue[k].line = line_of(writes[w].line, writes[w].sent) "W data taken by the wrong request";
   queue[k].complete := true;
   queue[k].value := writes[w].value;
   writes[w].sent := writes[w].sent + 1;
 end;
 
+rule "master sends W into the buffer"
+  w_to_buffer()
+==>
+var w: WriteIndex;
+begin
+  w := next_w();
+  w_buffer.valid := true;
+  w_buffer.value := writes[w].value;
+  w_buffer.line := line_of(writes[w].line, writes[w].sent);
+  writes[w].sent := writes[w].sent + 1;
+end;
+
+rule "port moves buffered W to the queue"
+  buffer_to_queue()
+==>
+var k: EntryIndex;
+begin
+  k := first_without_data();
+  assert queue[k].line = w_buffer.line "W data taken by the wrong request";
+  queue[k].complete := true;
+  queue[k].value := w_buffer.value;
+  undefine w_buffer;
+  w_buffer.valid := false;
+end;
+
 -- SPLITTER
 
 -- Reads and writes keep separate split state, so a write burst that waits
--- for queue space never holds up a read.
+-- for queue space never holds up a read. A write waits for every AR taken
+-- before its AW.
+function read_can_queue(s: Slot): boolean;
+begin
+  return read_split.valid & queue_count < QUEUE_DEPTH & slots[s].state = FREE;
+end;
+
+function write_can_queue(): boolean;
+begin
+  return write_split.valid & !write_split.after_read & queue_count < QUEUE_DEPTH
+    & queued_writes() < QUEUE_DEPTH - READ_RESERVE;
+end;
+
 ruleset s: Slot do
   rule "port queues a read"
-    read_split.valid & queue_count < QUEUE_DEPTH & slots[s].state = FREE
+    read_can_queue(s)
   ==>
   begin
     alias slot: slots[s]; id: read_split.id do
@@ -464,22 +599,27 @@ ruleset s: Slot do
       undefine e.burst;
       undefine e.complete;
       undefine e.value;
+      e.follows := read_split.follows;
     end;
     link_entry(queue_count);
     queue_count := queue_count + 1;
     if read_split.left = 1 then
       undefine read_split;
       read_split.valid := false;
+      if write_split.valid then
+        write_split.after_read := false;
+      end;
     else
       read_split.left := read_split.left - 1;
       read_split.line := other(read_split.line);
+      read_split.follows := read_split.follows_next;
+      undefine read_split.follows_next;
     end;
   end;
 end;
 
 rule "port queues a write"
-  write_split.valid & queue_count < QUEUE_DEPTH
-  & queued_writes() < QUEUE_DEPTH - READ_RESERVE
+  write_can_queue()
 ==>
 begin
   alias e: queue[queue_count] do
@@ -489,6 +629,7 @@ begin
     e.burst := write_split.burst;
     e.complete := false;
     undefine e.value;
+    undefine e.follows;
   end;
   link_entry(queue_count);
   queue_count := queue_count + 1;
@@ -505,10 +646,15 @@ end;
 
 -- The selector may pick any eligible entry, so every pick order is tried.
 -- Commands reach the DRAM controller in grant order.
+function grantable(k: EntryIndex): boolean;
+begin
+  return k < queue_count & dram_count < DRAM_DEPTH & eligible(k)
+    & (queue[k].write -> pull_count < FIFO_WRITES);
+end;
+
 ruleset k: EntryIndex do
   rule "arbiter grants the port"
-    k < queue_count & dram_count < DRAM_DEPTH & eligible(k)
-    & (queue[k].write -> pull_count < FIFO_WRITES)
+    grantable(k)
   ==>
   begin
     alias e: queue[k]; c: dram[dram_count] do
@@ -519,11 +665,13 @@ ruleset k: EntryIndex do
       if e.write then
         c.kind := WRITE;
         undefine c.slot;
+        write_granted(e.line);
         bursts[e.burst].ungranted := bursts[e.burst].ungranted - 1;
         pulls[pull_count].burst := e.burst;
         pulls[pull_count].value := e.value;
         pull_count := pull_count + 1;
       else
+        assert e.follows = 0 "read granted ahead of a write whose W data came before its AR";
         c.kind := READ;
         c.slot := e.slot;
       end;
@@ -538,7 +686,7 @@ end;
 -- at a time is enough.
 ruleset line: Line do
   rule "arbiter grants a read of another port"
-    dram_count < DRAM_DEPTH & !draining & pending[line] = 0 & memory[line] != latest[line]
+    dram_count < DRAM_DEPTH & pending[line] = 0 & memory[line] != latest[line]
     & !exists j: DramIndex do j < dram_count & dram[j].kind = OTHER_READ end
   ==>
   begin
@@ -582,10 +730,15 @@ end;
 
 -- B RESPONSE
 
+function b_ready(b: WriteIndex): boolean;
+begin
+  return b < burst_count & bursts[b].ungranted = 0 & bursts[b].unhanded = 0
+    & forall c: WriteIndex do c < b -> bursts[c].id != bursts[b].id end;
+end;
+
 ruleset b: WriteIndex do
   rule "port sends B"
-    b < burst_count & bursts[b].ungranted = 0 & bursts[b].unhanded = 0
-    & forall c: WriteIndex do c < b -> bursts[c].id != bursts[b].id end
+    b_ready(b)
   ==>
   var w: 0..MAX_WRITES;
   begin
@@ -686,9 +839,14 @@ end;
 
 -- Different IDs interleave only at 64-byte boundaries, so the four R beats
 -- of a slot are one step.
+function r_ready(s: Slot): boolean;
+begin
+  return slots[s].state = READY & !slots[s].behind;
+end;
+
 ruleset s: Slot do
   rule "port sends R from a slot"
-    slots[s].state = READY & !slots[s].behind
+    r_ready(s)
   ==>
   begin
     for beat: Beat do
@@ -701,11 +859,16 @@ end;
 -- DRAM CONTROLLER
 
 -- Commands to different lines complete in any order.
+function executable(k: DramIndex): boolean;
+begin
+  return k < dram_count
+    & (dram[k].kind = WRITE -> dram[k].complete)
+    & forall j: DramIndex do j < k -> dram[j].line != dram[k].line end;
+end;
+
 ruleset k: DramIndex do
   rule "DRAM controller executes a command"
-    k < dram_count
-    & (dram[k].kind = WRITE -> dram[k].complete)
-    & forall j: DramIndex do j < k -> dram[j].line != dram[k].line end
+    executable(k)
   ==>
   begin
     alias c: dram[k] do
@@ -747,6 +910,8 @@ begin
     tail_valid[id] := false;
     undefine tail[id];
   end;
+  undefine w_buffer;
+  w_buffer.valid := false;
   undefine pulls;
   pull_count := 0;
 
@@ -756,25 +921,27 @@ begin
     memory[l] := 0;
     latest[l] := 0;
     pending[l] := 0;
+    ungranted[l] := 0;
   end;
-  draining := false;
 end;
 
 -- PROGRESS
 
 -- The masters may stop, or software may disable the port, at any time. From
--- then on only a DMA read still owed is sent and every transfer must finish,
--- so a state that no rule changes is a hang.
-rule "masters stop"
-  !draining
-==>
+-- then on only a DMA read still owed is sent, and a disabled port takes it
+-- only while an accepted write lacks W data. Every state reached after a stop
+-- is also reached without one, so it is enough that every state with a
+-- transfer outstanding has a step that is not a new request or another
+-- port's read. A state without one is a hang.
+function drain_step(): boolean;
 begin
-  draining := true;
+  return (ar_room() & dma_read_owed() & missing_w())
+    | w_to_queue() | w_to_buffer() | buffer_to_queue()
+    | (exists s: Slot do read_can_queue(s) end) | write_can_queue()
+    | (exists k: EntryIndex do grantable(k) end) | pull_count > 0
+    | (exists b: WriteIndex do b_ready(b) end) | (exists s: Slot do r_ready(s) end)
+    | (exists k: DramIndex do executable(k) end);
 end;
 
-rule "drained, masters resume"
-  draining & read_count = 0 & write_count = 0 & dram_count = 0
-==>
-begin
-  draining := false;
-end;
+invariant "every transfer finishes once the masters stop"
+  (read_count = 0 & write_count = 0 & dram_count = 0) | drain_step();
