@@ -9,12 +9,17 @@ const
   DRAM_DEPTH: 2;          -- commands the DRAM controller holds
   BEATS: 4;
 
+  -- ORDERING RULES (false gives the port before the repair)
+  W_AFTER_QUEUE: true;            -- W only for queued writes, in AW order
+  READS_SPLIT_FIRST: true;        -- an AW is split after every AR taken before it
+
 type
   AxiId: scalarset(2);
   Line: scalarset(2);             -- two lines in two banks
   Slot: scalarset(2);
   EntryIndex: scalarset(DEPTH);
   BurstLength: 1..2;
+  WriteLength: 1..1;              -- two-line writes are in the message model
   Beat: 0..BEATS-1;
   Bit: 0..1;
   Phase: 0..3;
@@ -64,6 +69,9 @@ type
     burst: WriteIndex;
     line: Line;
     left: BurstLength;
+    after_read: boolean;          -- writes, an earlier AR is still unsplit
+    follows: 0..MAX_WRITES;       -- reads, checker only
+    follows_next: 0..MAX_WRITES;  -- the same for the second line
   end;
 
   WriteBurst: record
@@ -86,6 +94,7 @@ type
     blocked: boolean;             -- same-line block
     blocker: EntryIndex;          -- the entry it waits for
     older: array [EntryIndex] of boolean;   -- age matrix row
+    follows: 0..MAX_WRITES;       -- reads, checker only
   end;
 
   Pick: record
@@ -128,6 +137,12 @@ type
     beat: Beat;
   end;
 
+  WBuffer: record
+    valid: boolean;
+    value: Bit;
+    line: Line;                   -- checker only
+  end;
+
   PullState: record
     valid: boolean;
     burst: WriteIndex;
@@ -149,6 +164,7 @@ type
     slots: array [Slot] of ReadSlot;
     lists: array [AxiId] of IdList;
     r: ROutput;
+    w_buffer: WBuffer;            -- only before the repair
     pull: PullState;
   end;
 
@@ -182,6 +198,7 @@ type
   end;
 
   Decision: enum { NO_GRANT, GRANT_PORT, GRANT_OTHER_HIT, GRANT_OTHER_MISS };
+  SplitChoice: enum { SPLIT_NONE, SPLIT_READ, SPLIT_WRITE };
 
 var
   reads: array [ReadIndex] of MasterRead;
@@ -198,7 +215,7 @@ var
 
   latest: array [Line] of Bit;
   pending: array [Line] of 0..MAX_WRITES;
-  draining: boolean;
+  ungranted: array [Line] of 0..MAX_WRITES;    -- accepted writes not yet granted
 
 -- HELPERS
 
@@ -270,6 +287,38 @@ begin
   end;
 end;
 
+-- A read whose AR came after the last W beat of every earlier write of its
+-- line must be granted after those writes. It counts the ones not yet granted.
+function follows_of(line: Line): 0..MAX_WRITES;
+begin
+  if own_expect(line) = EXPECT_ANY then
+    return 0;
+  end;
+  return ungranted[line];
+end;
+
+procedure write_granted(line: Line);
+begin
+  ungranted[line] := ungranted[line] - 1;
+  alias split: port.read_split do
+    if split.valid then
+      if split.line = line & split.follows > 0 then
+        split.follows := split.follows - 1;
+      end;
+      if split.left = 2 & other(split.line) = line & split.follows_next > 0 then
+        split.follows_next := split.follows_next - 1;
+      end;
+    end;
+  end;
+  for e: EntryIndex do
+    alias x: port.entries[e] do
+      if x.valid & !x.write & x.line = line & x.follows > 0 then
+        x.follows := x.follows - 1;
+      end;
+    end;
+  end;
+end;
+
 -- MASTER
 
 function dma_read_owed(): boolean;
@@ -289,34 +338,43 @@ begin
   return v;
 end;
 
+function ar_room(): boolean;
+begin
+  return !ar.valid & read_count < MAX_READS & read_count + write_count < MAX_BURSTS;
+end;
+
+procedure raise_ar(id: AxiId; line: Line; length: BurstLength);
+begin
+  alias r: reads[read_count] do
+    r.id := id;
+    r.line := line;
+    r.length := length;
+    r.done := 0;
+    r.beat := 0;
+    undefine r.expect;
+    r.releases := exists v: WriteIndex do v < write_count & writes[v].hold end;
+  end;
+  read_count := read_count + 1;
+  ar.valid := true;
+  ar.id := id;
+  ar.line := line;
+  ar.length := length;
+end;
+
 -- A DMA-style master holds the W data of a copy until its next read returns.
 -- It keeps room for that read.
 ruleset id: AxiId; line: Line; length: BurstLength do
   rule "master raises AR"
-    !ar.valid & read_count < MAX_READS & read_count + write_count < MAX_BURSTS
-    & (draining -> dma_read_owed())
+    ar_room()
   ==>
   begin
-    alias r: reads[read_count] do
-      r.id := id;
-      r.line := line;
-      r.length := length;
-      r.done := 0;
-      r.beat := 0;
-      undefine r.expect;
-      r.releases := exists v: WriteIndex do v < write_count & writes[v].hold end;
-    end;
-    read_count := read_count + 1;
-    ar.valid := true;
-    ar.id := id;
-    ar.line := line;
-    ar.length := length;
+    raise_ar(id, line, length);
   end;
 end;
 
-ruleset id: AxiId; line: Line; length: BurstLength; hold: boolean do
+ruleset id: AxiId; line: Line; length: WriteLength; hold: boolean do
   rule "master raises AW"
-    !aw.valid & write_count < MAX_WRITES & read_count + write_count < MAX_BURSTS & !draining
+    !aw.valid & write_count < MAX_WRITES & read_count + write_count < MAX_BURSTS
     & (hold -> !dma_read_owed())
     & (hold | dma_read_owed() -> read_count < MAX_READS & read_count + write_count + 1 < MAX_BURSTS)
   ==>
@@ -338,9 +396,14 @@ ruleset id: AxiId; line: Line; length: BurstLength; hold: boolean do
 end;
 
 -- The four W beats of a line are one transfer here.
+function w_owed(): boolean;
+begin
+  return !w.valid & next_w() < write_count & !writes[next_w()].hold
+    & (next_w() = write_count - 1 -> !aw.valid);
+end;
+
 rule "master raises W"
-  !w.valid & next_w() < write_count & !writes[next_w()].hold
-  & (next_w() = write_count - 1 -> !aw.valid)
+  w_owed()
 ==>
 begin
   w.valid := true;
@@ -566,12 +629,68 @@ begin
   remove_write(v);
 end;
 
+function oldest_without_data(state: Port; var chosen: EntryIndex): boolean;
+var found: boolean;
+begin
+  found := false;
+  for e: EntryIndex do
+    if state.entries[e].valid & state.entries[e].write & !state.entries[e].complete then
+      if !found then
+        chosen := e;
+        found := true;
+      elsif state.entries[chosen].older[e] then
+        chosen := e;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- SPLITTER
+
+function free_entries(): 0..DEPTH;
+var count: 0..DEPTH;
+begin
+  count := 0;
+  for e: EntryIndex do
+    if !port.entries[e].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function queued_writes(): 0..DEPTH;
+var count: 0..DEPTH;
+begin
+  count := 0;
+  for e: EntryIndex do
+    if port.entries[e].valid & port.entries[e].write then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function read_can_split(): boolean;
+begin
+  return port.read_split.valid & free_entries() > 0
+    & exists s: Slot do port.slots[s].state = FREE end;
+end;
+
+function write_can_split(): boolean;
+begin
+  return port.write_split.valid & free_entries() > 0
+    & queued_writes() < DEPTH - READ_RESERVE
+    & !port.write_split.after_read;
+end;
+
 -- One core clock edge. now and top_now hold the registers before the edge.
 -- Reads of port and top see updates made earlier in the same edge, which is
 -- used only for the open-row merge in the selector, for the request register
 -- loaded as it is freed, and for the read buffer list that loses a slot and
 -- gains one in the same cycle.
-procedure clock(decision: Decision; execute: 0..DRAM_DEPTH; write_first: boolean);
+procedure clock(decision: Decision; execute: 0..DRAM_DEPTH; split: SplitChoice);
 var
   now: Port;
   top_now: Top;
@@ -581,7 +700,6 @@ var
   have_free: boolean;
   slot: Slot;
   have_slot: boolean;
-  writes_queued: 0..DEPTH;
   used: 0..DEPTH;
   k: 0..DRAM_DEPTH;
 begin
@@ -606,7 +724,11 @@ begin
           assert q.complete "write granted without its data";
           c.kind := WRITE;
           undefine c.slot;
+          write_granted(q.line);
         else
+          assert port.entries[q.entry].valid & !port.entries[q.entry].write "bad grant decision";
+          assert port.entries[q.entry].follows = 0
+            "read granted ahead of a write whose W data came before its AR";
           c.kind := READ;
           c.slot := q.slot;
         end;
@@ -701,7 +823,7 @@ begin
     end;
   end;
 
-  -- splitter writes one request into the queue
+  -- splitter writes one request into the queue, as chosen by the rule
   have_free := false;
   for e: EntryIndex do
     if !now.entries[e].valid & !have_free then
@@ -716,69 +838,69 @@ begin
       have_slot := true;
     end;
   end;
-  writes_queued := 0;
-  for e: EntryIndex do
-    if now.entries[e].valid & now.entries[e].write then
-      writes_queued := writes_queued + 1;
+  if split = SPLIT_READ then
+    assert have_free & have_slot & now.read_split.valid "bad split choice";
+    alias x: port.entries[free]; id: now.read_split.id do
+      x.valid := true;
+      x.write := false;
+      x.line := now.read_split.line;
+      x.slot := slot;
+      undefine x.burst;
+      undefine x.complete;
+      undefine x.value;
+      x.picked := false;
+      x.overdue := false;
+      for j: EntryIndex do
+        x.older[j] := port.entries[j].valid & j != free;
+      end;
+      x.follows := port.read_split.follows;
+      link_entry(free);
+      alias s: port.slots[slot] do
+        s.state := WAITING;
+        s.id := id;
+        s.line := now.read_split.line;
+        s.last := now.read_split.left = 1;
+        undefine s.value;
+        s.next_valid := false;
+        undefine s.next;
+      end;
     end;
-  end;
-  if have_free then
-    if now.read_split.valid & have_slot
-       & !(write_first & now.write_split.valid & writes_queued < DEPTH - READ_RESERVE) then
-      alias x: port.entries[free]; id: now.read_split.id do
-        x.valid := true;
-        x.write := false;
-        x.line := now.read_split.line;
-        x.slot := slot;
-        undefine x.burst;
-        undefine x.complete;
-        undefine x.value;
-        x.picked := false;
-        x.overdue := false;
-        for j: EntryIndex do
-          x.older[j] := port.entries[j].valid & j != free;
-        end;
-        link_entry(free);
-        alias s: port.slots[slot] do
-          s.state := WAITING;
-          s.id := id;
-          s.line := now.read_split.line;
-          s.last := now.read_split.left = 1;
-          undefine s.value;
-          s.next_valid := false;
-          undefine s.next;
-        end;
+    if now.read_split.left = 1 then
+      undefine port.read_split;
+      port.read_split.valid := false;
+      if port.write_split.valid then
+        port.write_split.after_read := false;
       end;
-      if now.read_split.left = 1 then
-        undefine port.read_split;
-        port.read_split.valid := false;
-      else
-        port.read_split.left := 1;
-        port.read_split.line := other(now.read_split.line);
+    else
+      port.read_split.left := 1;
+      port.read_split.line := other(now.read_split.line);
+      port.read_split.follows := port.read_split.follows_next;
+      undefine port.read_split.follows_next;
+    end;
+  elsif split = SPLIT_WRITE then
+    assert have_free & now.write_split.valid & !now.write_split.after_read "bad split choice";
+    alias x: port.entries[free] do
+      x.valid := true;
+      x.write := true;
+      x.line := now.write_split.line;
+      undefine x.slot;
+      x.burst := now.write_split.burst;
+      x.complete := false;
+      undefine x.value;
+      x.picked := false;
+      x.overdue := false;
+      for j: EntryIndex do
+        x.older[j] := port.entries[j].valid & j != free;
       end;
-    elsif now.write_split.valid & writes_queued < DEPTH - READ_RESERVE then
-      alias x: port.entries[free] do
-        x.valid := true;
-        x.write := true;
-        x.line := now.write_split.line;
-        undefine x.slot;
-        x.burst := now.write_split.burst;
-        x.complete := false;
-        undefine x.value;
-        x.picked := false;
-        x.overdue := false;
-        for j: EntryIndex do
-          x.older[j] := port.entries[j].valid & j != free;
-        end;
-        link_entry(free);
-      end;
-      if now.write_split.left = 1 then
-        undefine port.write_split;
-        port.write_split.valid := false;
-      else
-        port.write_split.left := 1;
-        port.write_split.line := other(now.write_split.line);
-      end;
+      undefine x.follows;
+      link_entry(free);
+    end;
+    if now.write_split.left = 1 then
+      undefine port.write_split;
+      port.write_split.valid := false;
+    else
+      port.write_split.left := 1;
+      port.write_split.line := other(now.write_split.line);
     end;
   end;
 
@@ -789,10 +911,15 @@ begin
     undefine port.read_split.burst;
     port.read_split.line := ar.line;
     port.read_split.left := ar.length;
+    undefine port.read_split.after_read;
+    port.read_split.follows := follows_of(ar.line);
     alias r: reads[read_count - 1] do
       r.expect[0] := own_expect(ar.line);
       if ar.length = 2 then
         r.expect[1] := own_expect(other(ar.line));
+        port.read_split.follows_next := follows_of(other(ar.line));
+      else
+        undefine port.read_split.follows_next;
       end;
     end;
     undefine ar;
@@ -804,6 +931,7 @@ begin
         if i < v.length then
           latest[line_of(v.line, i)] := v.value;
           pending[line_of(v.line, i)] := pending[line_of(v.line, i)] + 1;
+          ungranted[line_of(v.line, i)] := ungranted[line_of(v.line, i)] + 1;
           relax_reads(line_of(v.line, i));
         end;
       end;
@@ -816,29 +944,43 @@ begin
     port.write_split.burst := port.burst_count;
     port.write_split.line := aw.line;
     port.write_split.left := aw.length;
+    port.write_split.after_read := READS_SPLIT_FIRST & port.read_split.valid;
+    undefine port.write_split.follows;
+    undefine port.write_split.follows_next;
     port.burst_count := port.burst_count + 1;
     undefine aw;
     aw.valid := false;
   end;
-  if w.valid then
-    found := false;
-    for e: EntryIndex do
-      if now.entries[e].valid & now.entries[e].write & !now.entries[e].complete then
-        if !found then
-          chosen := e;
-          found := true;
-        elsif now.entries[chosen].older[e] then
-          chosen := e;
-        end;
-      end;
+  -- W goes to the oldest queued write without data. Before the repair it
+  -- went into a one-line buffer for any accepted AW, queued or not.
+  if !W_AFTER_QUEUE & now.w_buffer.valid then
+    if oldest_without_data(now, chosen) then
+      assert now.entries[chosen].line = now.w_buffer.line "W data taken by the wrong request";
+      port.entries[chosen].complete := true;
+      port.entries[chosen].value := now.w_buffer.value;
+      undefine port.w_buffer;
+      port.w_buffer.valid := false;
     end;
-    if found then
+  end;
+  if w.valid then
+    if W_AFTER_QUEUE then
+      if oldest_without_data(now, chosen) then
+        alias v: writes[next_w()] do
+          assert now.entries[chosen].line = line_of(v.line, v.sent) "W data taken by the wrong request";
+          v.sent := v.sent + 1;
+        end;
+        port.entries[chosen].complete := true;
+        port.entries[chosen].value := w.value;
+        undefine w;
+        w.valid := false;
+      end;
+    elsif !now.w_buffer.valid then
       alias v: writes[next_w()] do
-        assert now.entries[chosen].line = line_of(v.line, v.sent) "W data taken by the wrong request";
+        port.w_buffer.valid := true;
+        port.w_buffer.value := w.value;
+        port.w_buffer.line := line_of(v.line, v.sent);
         v.sent := v.sent + 1;
       end;
-      port.entries[chosen].complete := true;
-      port.entries[chosen].value := w.value;
       undefine w;
       w.valid := false;
     end;
@@ -1026,51 +1168,58 @@ begin
   end;
 end;
 
--- The splitter's choice between a read and a write is free when both wait.
-function split_choice(write_first: boolean): boolean;
+-- The splitter may queue any read or write that has its entry and slot, or
+-- hold both. Holding stands for read slots, write slots and response entries
+-- taken by bursts that the model leaves out.
+function split_allowed(split: SplitChoice): boolean;
 begin
-  return write_first -> port.read_split.valid & port.write_split.valid;
+  switch split
+  case SPLIT_READ:
+    return read_can_split();
+  case SPLIT_WRITE:
+    return write_can_split();
+  end;
+  return true;
 end;
 
-ruleset decision: Decision; execute: 0..DRAM_DEPTH; write_first: boolean do
+ruleset decision: Decision; execute: 0..DRAM_DEPTH; split: SplitChoice do
   rule "clock"
-    !draining & (decision = NO_GRANT | decision = GRANT_PORT) & grant_allowed(decision)
-    & (execute < DRAM_DEPTH -> executable(execute)) & split_choice(write_first)
+    (decision = NO_GRANT | decision = GRANT_PORT) & grant_allowed(decision)
+    & (execute < DRAM_DEPTH -> executable(execute)) & split_allowed(split)
   ==>
   begin
-    clock(decision, execute, write_first);
+    clock(decision, execute, split);
   end;
 end;
 
-ruleset decision: Decision; line: Line; execute: 0..DRAM_DEPTH; write_first: boolean do
+ruleset decision: Decision; line: Line; execute: 0..DRAM_DEPTH; split: SplitChoice do
   rule "clock, another port granted"
-    !draining & (decision = GRANT_OTHER_HIT | decision = GRANT_OTHER_MISS)
+    (decision = GRANT_OTHER_HIT | decision = GRANT_OTHER_MISS)
     & grant_allowed(decision)
-    & (execute < DRAM_DEPTH -> executable(execute)) & split_choice(write_first)
+    & (execute < DRAM_DEPTH -> executable(execute)) & split_allowed(split)
   ==>
   begin
     other_grant(decision, line);
-    clock(decision, execute, write_first);
+    clock(decision, execute, split);
   end;
 end;
 
 -- PROGRESS
 
--- The masters may stop at a slot boundary, after which only a DMA read still
--- owed is sent. The top then grants the port at every boundary and the DRAM
--- controller completes the oldest command it can. Each step is one slot of
--- four cycles, so a step that changes nothing is a hang.
-rule "masters stop"
-  !draining & top.phase = 0
-==>
+-- The masters may stop at any slot boundary. From then on only a DMA read
+-- still owed and owed W data are sent, the top grants the port at every
+-- boundary, the DRAM controller completes the oldest command it can and the
+-- splitter takes a read before a write. Every state on that path is also
+-- reached while the masters run, so each state at a boundary is checked: the
+-- port is empty, a master can still send owed data, or one such slot changes
+-- something. A slot that changes nothing is a hang.
+function drained(): boolean;
 begin
-  draining := true;
+  return read_count = 0 & write_count = 0 & top.dram_count = 0;
 end;
 
-rule "slot while draining"
-  draining
-==>
-var decision: Decision; execute: 0..DRAM_DEPTH;
+procedure drain_slot();
+var decision: Decision; execute: 0..DRAM_DEPTH; split: SplitChoice;
 begin
   for cycle: Phase do
     if grant_allowed(GRANT_PORT) then
@@ -1084,15 +1233,70 @@ begin
         execute := k;
       end;
     end;
-    clock(decision, execute, false);
+    if read_can_split() then
+      split := SPLIT_READ;
+    elsif write_can_split() then
+      split := SPLIT_WRITE;
+    else
+      split := SPLIT_NONE;
+    end;
+    clock(decision, execute, split);
   end;
 end;
 
-rule "drained, masters resume"
-  draining & read_count = 0 & write_count = 0 & top.dram_count = 0
+-- The slot is undone afterwards, so the rule leaves the state as it was.
+rule "masters stop"
+  top.phase = 0 & !drained() & !(dma_read_owed() & ar_room()) & !w_owed()
 ==>
+var
+  saved_port: Port;
+  saved_top: Top;
+  saved_reads: array [ReadIndex] of MasterRead;
+  saved_read_count: 0..MAX_READS;
+  saved_writes: array [WriteIndex] of MasterWrite;
+  saved_write_count: 0..MAX_WRITES;
+  saved_ar: Address;
+  saved_aw: Address;
+  saved_w: WData;
+  saved_memory: array [Line] of Bit;
+  saved_latest: array [Line] of Bit;
+  saved_pending: array [Line] of 0..MAX_WRITES;
+  saved_ungranted: array [Line] of 0..MAX_WRITES;
 begin
-  draining := false;
+  saved_port := port;
+  saved_top := top;
+  saved_reads := reads;
+  saved_read_count := read_count;
+  saved_writes := writes;
+  saved_write_count := write_count;
+  saved_ar := ar;
+  saved_aw := aw;
+  saved_w := w;
+  saved_memory := memory;
+  saved_latest := latest;
+  saved_pending := pending;
+  saved_ungranted := ungranted;
+
+  drain_slot();
+  if port = saved_port & top = saved_top & reads = saved_reads & writes = saved_writes
+     & read_count = saved_read_count & write_count = saved_write_count
+     & memory = saved_memory then
+    error "port hangs once the masters stop";
+  end;
+
+  port := saved_port;
+  top := saved_top;
+  reads := saved_reads;
+  read_count := saved_read_count;
+  writes := saved_writes;
+  write_count := saved_write_count;
+  ar := saved_ar;
+  aw := saved_aw;
+  w := saved_w;
+  memory := saved_memory;
+  latest := saved_latest;
+  pending := saved_pending;
+  ungranted := saved_ungranted;
 end;
 
 -- CHECKS
@@ -1141,6 +1345,7 @@ begin
     port.lists[id].valid := false;
   end;
   port.r.valid := false;
+  port.w_buffer.valid := false;
   port.pull.valid := false;
 
   undefine top;
@@ -1154,6 +1359,6 @@ begin
     memory[l] := 0;
     latest[l] := 0;
     pending[l] := 0;
+    ungranted[l] := 0;
   end;
-  draining := false;
 end;
