@@ -90,8 +90,19 @@ blocked by its previous line, and one port alone can take a grant every four
 cycles.
 
 A write becomes complete when the last W beat that falls in its line has been
-written to the write buffer. Writes may hold at most CQ_DEPTH minus 8 entries,
+written to the write buffer. W beats are accepted only for write lines already
+in the queue, in AW order, against a credit of the beats those lines still
+lack. A write that waits for queue space, a write slot or a response entry
+therefore holds its W data back. A W beat taken in cycle w is in the write
+buffer, and its entry is complete, by the time a read whose AR is in cycle
+w + 1 or later is queued. Writes may hold at most CQ_DEPTH minus 8 entries,
 so that writes waiting for their data cannot shut reads out of the queue.
+
+Reads and writes reach the queue through separate split paths, and a read
+never waits for a write. A write burst is handed to the splitter only after
+every read burst whose AR was taken before its AW, or in the same cycle, has
+been split into the queue. A read is therefore queued ahead of every write
+whose AW came after its AR.
 
 A DMA master may hold its W data until a read returns, and the read can be of
 the very line that the waiting write targets. The model check of the ordering
@@ -99,11 +110,18 @@ rules (*Model check of the port ordering rules*) found that a read blocked behin
 a write hangs the port. A read whose youngest older entry of its line is a
 write without complete data is therefore queued unblocked. It does not become
 the line's youngest entry, so a later write of the line still waits for the
-earlier write, and write order on the line is kept. The read may see the line
-before or after those writes, which AXI allows for a read and a write that
-the master has not ordered by waiting for B. The same trace showed that a
-port disable must not close AR while an accepted write still waits for its W
-data, so AR closes only once every accepted burst has its data.
+earlier write, and write order on the line is kept. The same trace showed
+that a port disable must not close AR while an accepted write still waits for
+its W data, so AR closes only once every accepted burst has its data.
+
+The W and split rules above keep a read whose AR follows the last W beat of
+every earlier write of its line out of this exception, and the port keeps
+this rule. A read returns the newest data if its AR handshake is in a later
+cycle than the last W beat of every earlier write of that line on the same
+port. Otherwise it may return the line as it was before any of those writes
+or after any of them, and after any later write of the line (a write whose AW
+came after the AR). AXI allows this for a read and a write that the master
+has not ordered by waiting for B.
 
 Batch selector
 ~~~~~~~~~~~~~~
