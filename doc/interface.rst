@@ -244,7 +244,8 @@ outside the line's order, because a master may hold that W data until the
 read returns. A read returns the newest data if its AR handshake is in a later
 cycle than the last W beat of every earlier write of that line on the same
 port. Otherwise it may return the line as it was before any of those writes
-or after any of them, and after any later write of the line.
+or after any of them, and after any later write of the line (a write whose
+AW came after the AR).
 
 Writes can fill at most ``CQ_DEPTH`` minus 8 entries, so reads always find
 room. A row is open in a bank from the grant of a request to that row until a
