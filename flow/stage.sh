@@ -47,7 +47,7 @@ digest=$(
     done
     printf 'key %s\n' "${keys[@]}"
     printf 'command %s\n' "$*"
-  } | sed "s|$root/|ROOT/|g" | sha256sum | cut -d' ' -f1
+  } | sed "s|$root|ROOT|g" | sha256sum | cut -d' ' -f1
 )
 
 # UP TO DATE
