@@ -34,27 +34,29 @@ proc violators {check} {
 }
 
 set failures {}
-set report $::env(OUTPUT_REPORT)
-sta::redirect_file_begin $report
-puts "LIMITS func $corner, extracted wires"
+set lines [list "LIMITS func $corner, extracted wires"]
 foreach {check name} {-max_slew transition -max_capacitance capacitance} {
   set pins [violators $check]
-  puts "LIMITS $name: [llength $pins] pins over"
+  lappend lines "LIMITS $name: [llength $pins] pins over"
   foreach pin [lrange $pins 0 19] {
-    puts "  $pin"
+    lappend lines "  $pin"
   }
   if {[llength $pins]} { lappend failures "$name on [llength $pins] pins" }
 }
 foreach {min_max name} {max setup min hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
-  puts [format "LIMITS %s: worst slack %.1f ps" $name $slack]
+  lappend lines [format "LIMITS %s: worst slack %.1f ps" $name $slack]
   if {$slack < 0} {
+    sta::redirect_string_begin
     report_checks -path_delay $min_max -group_path_count 5 -format end
+    lappend lines [sta::redirect_string_end]
     lappend failures [format "%s %.1f ps" $name $slack]
   }
 }
-sta::redirect_file_end
-puts [read [open $report]]
+set report [open $::env(OUTPUT_REPORT) w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
 if {[llength $failures]} {
   error "the ECO leaves sign-off limits broken at $corner: [join $failures {, }]"
 }

@@ -28,4 +28,5 @@ set scan_ring_chain    13
 set axi_hold_margin    20.0
 
 # PLACEMENT
+set split_tie_cells    1      ;# one TIEHI drove 34 inputs in the read buffer at 332.7 ps (run 22)
 set place_density      0.62   ;# leaves the channels and the band between the macro rows for repair
