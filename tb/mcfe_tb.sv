@@ -1025,6 +1025,41 @@ module mcfe_tb;
                                                  board.cycle - again[port].done_cycle));
     end
     wait_port_status(16'h00ff, 16'hffff, "every port idle with its clock stopped after the short spell");
+
+    // held idle flag of every partition
+    // Each node is updated with all ports stopped and again with every port owing a B held by bready.
+    expect_held_idle(8'hff, "every port idle");
+    foreach (masters[port]) begin
+      masters[port].bready_percent = 0;
+      void'(write(port, 6'd2, at(10, port, 3), 4, 4));
+    end
+    wait_b_offered(8'hff, 400);
+    expect_held_idle(8'h00, "every port owing a B");
+    foreach (masters[port]) masters[port].bready_percent = 100;
+    wait_quiet(1000, "writes whose B was held over a partition update");
+  endtask
+
+  task automatic expect_held_idle(input bit [7:0] idle, input string what);
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    for (int port = 0; port < PORTS; port++) queue_read(port + 1, NODE_STATUS);
+    ring_flush();
+    for (int port = 0; port < PORTS; port++)
+      if (batch_results[port][1] != idle[port])
+        board.fail($sformatf("%s: node %0d STATUS reads %h after an update, expected port idle %0d", what, port + 1,
+                             batch_results[port], idle[port]));
+  endtask
+
+  task automatic wait_b_offered(input bit [7:0] ports, input int limit);
+    bit offered;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      offered = 1'b1;
+      for (int port = 0; port < PORTS; port++) if (ports[port] && !bvalid[port]) offered = 1'b0;
+    end while (!offered && waited < limit);
+    if (!offered) board.fail($sformatf("ports %b offer no B %0d cycles after their writes", ports, limit));
   endtask
 
   // CORE RESET
