@@ -1028,6 +1028,7 @@ module mcfe_tb;
 
     // held idle flag of every partition
     // Each node is updated with all ports stopped and again with every port owing a B held by bready.
+    // STATUS is read twice, three ring cycles apart, since a held bit must not change between updates.
     expect_held_idle(8'hff, "every port idle");
     foreach (masters[port]) begin
       masters[port].bready_percent = 0;
@@ -1041,12 +1042,15 @@ module mcfe_tb;
 
   task automatic expect_held_idle(input bit [7:0] idle, input string what);
     update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
-    for (int port = 0; port < PORTS; port++) queue_read(port + 1, NODE_STATUS);
+    for (int port = 0; port < PORTS; port++) begin
+      queue_read(port + 1, NODE_STATUS);
+      queue_read(port + 1, NODE_STATUS);
+    end
     ring_flush();
-    for (int port = 0; port < PORTS; port++)
-      if (batch_results[port][1] != idle[port])
-        board.fail($sformatf("%s: node %0d STATUS reads %h after an update, expected port idle %0d", what, port + 1,
-                             batch_results[port], idle[port]));
+    foreach (batch_results[index])
+      if (batch_results[index][1] != idle[index / 2])
+        board.fail($sformatf("%s: node %0d STATUS reads %h after an update, expected port idle %0d", what, index / 2 + 1,
+                             batch_results[index], idle[index / 2]));
   endtask
 
   task automatic wait_b_offered(input bit [7:0] ports, input int limit);
