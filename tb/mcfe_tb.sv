@@ -1856,6 +1856,21 @@ module mcfe_tb;
       wait_done(late_read, 600, $sformatf("read presented %0d cycles after the last R beat", offset));
       wait_done(late_write, 600, $sformatf("write presented %0d cycles after the last R beat", offset));
     end
+
+    // write alone against the sleep request
+    // With no AR ahead of it, an AW taken as sleep_req rises has its line queued and owes W beats while the
+    // readies must still be low. sleep_req rises two cycles before arready falls, and the AW comes from 6
+    // cycles before that rise to 8 after it.
+    for (int trial = 0; trial < 15; trial++) begin
+      Burst late_write;
+      int offset;
+      offset = fall_delay - 9 + trial;
+      probe = read(6, 6'd0, at(62, 6, trial), 4, 4);
+      wait_done(probe, 500, "probe read");
+      step(offset);
+      late_write = write(6, 6'(trial % 8), at(62, 7, trial), 4, 4);
+      wait_done(late_write, 600, $sformatf("write alone presented %0d cycles after the last R beat", offset));
+    end
     watch_sleep_readies = 1'b0;
 
     // core reset while a port is stopped, its new configuration only in the ring registers
