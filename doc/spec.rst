@@ -871,7 +871,7 @@ simulation: ``axi_rlast`` is reset, and the link register loads only with a
 read in flight. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and the commit message states it.
 
-One change has been made since the freeze, in commit 343e1c5: the R and B
+One change was made after the freeze in commit 343e1c5: the R and B
 slices of the partition. Our timing reports of the routed top named
 ``axi_rready`` as the top's worst setup path at global route (-16 ps, run 13),
 its worst hold at FF (+0.3 ps, runs 14 and 15) and the flat-timing setup miss
@@ -881,6 +881,12 @@ The slices take ``axi_rready`` and ``axi_bready`` to a few flops only, with the
 same throughput and latency. The change was read against the requirements and
 this specification for faults (*Polyhalite-MCFE design review*, section Review
 of the R and B register slices).
+
+Two more changes came from failing bench runs. Commit 0cb8bbf takes W beats
+only for write lines already in the command queue and splits a write only
+after every read taken before or with its AW (the ordering run's stale-read
+cases), and commit 201e92d keeps the idle count across updates of the top
+node (the idle run's polling case).
 
 CQ_DEPTH is 32 and the chains are 13 + 1 per partition and 12 + 1 at the top,
 from the first synthesis. The partition outline is sized from the

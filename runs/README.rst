@@ -69,9 +69,14 @@ run stage reached                level        WNS func   TNS func   hold     ove
 21  same run; flat timing        mcfe_top     +11.2 ps   0          +1.3 ps  0          0     0.1259 mm2    15_release.rst
     +0.6 ps hold, every own                                         (FF)                      die, 80.6%
     check passes
+22  partition at the new RTL:    mcfe_port    +0.4 ps    0          +9.3 ps  0          0     12,057 um2    16_release_1_0_1.rst
+    ECO, then the limits stage                (own STA,             (FF, own                  die, 54%
+    FAIL (transition 332.7 ps                 SS)                   STA)
+    at FF on a tie net)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
-Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated
+Run 22's figures are our own timing on its ECO's database, extracted by the
+limits stage's script. Runs 8 and 10 to 15 are timed by sign-off on its own extraction with propagated
 clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
@@ -81,7 +86,8 @@ figures that ``signoff run --record`` last wrote: run 21's for both levels
 ``mcfe_port_final_run17.png`` and ``mcfe_port_placed_run17.png`` (the
 partition at the new outline, routed and without its wires, 0.1 um a
 pixel; run 21's partition is the same layout, its DEF byte for byte),
-``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
+``mcfe_port_final_run22.png`` (the partition at release 1.0.1's RTL,
+routed, run 22), ``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
 (the top at the new outline, before the release), and
 the earlier ``mcfe_port_final.png`` (runs 8 and 10),
 ``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png``,
