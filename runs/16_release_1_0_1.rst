@@ -200,3 +200,88 @@ database with 150 fF, and the stage stopped with::
       scan_en_leaf0/Y -199.69
       ...
     Error: eco_limits.tcl, 62 the ECO leaves sign-off limits broken at SS: transition on 25 pins
+
+Run 23: the partition with split tie cells
+------------------------------------------
+
+``make signoff`` again in the same checkout at commit 9db1a6b, from the
+floorplan on, since the partition's settings are an input of every layout
+stage. The tie cells went in (151 TIELO and 192 TIEHI), and the
+scan-enable tree took 255 leaf and 25 trunk buffers with 65 hops buffered.
+After the tree func read WNS +17.6 ps and WHS +7.9 ps with 1,475 hold
+buffers; at global route WNS -11.1 ps (the selector to ``raddr_in[0]``, and
+``sleep_ack``) and WHS -1.5 ps (``u_queue/g_entry[28].line_q[23]``), with
+647 hold buffers, no overflow and 54% utilization. Detailed routing read
+11,897 and then 1,938 violations in its first two rounds, and was still
+running when this record was written, so run 23 has no routed figures.
+
+Run 24: a trial of the top on run 22's partition
+------------------------------------------------
+
+To try the top's flow changes at full size while the partition was built
+again, a second checkout laid out the top with views written from run
+22's ECO database (``make -o eco-port views-port``, then ``make -o
+views-port lib eco-top``), at eight threads and a lower priority than run
+23. It is a trial only: its partition views are not those of any release.
+
+Placement read WNS +51.9 ps. The scan-enable tree took 5,042 loads on
+251 leaf and 23 trunk buffers, and 125 scan hops over 24 um were buffered.
+After the tree, func at SS read WNS -45.7 ps, all of it on the partitions'
+``axi_wvalid`` pins, and WHS +9.2 ps at FF, with 787 hold buffers::
+
+    u_port7/axi_wvalid (mcfe_port)       1279.83 1325.52  -45.69 (VIOLATED)
+    u_port0/axi_wvalid (mcfe_port)       1280.05 1315.31  -35.26 (VIOLATED)
+    u_port2/axi_wvalid (mcfe_port)       1315.45 1344.36  -28.91 (VIOLATED)
+
+The top's side of that path is its port buffer alone (an SLVT
+``BUFx12f``, 18.6 ps); the partition's view asks for 221.6 ps of setup at
+``axi_wvalid``. In release 1.0 the top's worst setup was +11.2 ps on
+``axi0_wvalid``. The new W credit takes ``axi_wvalid`` through the credit's
+select and the registered W ready (``u_w_skid/in_ready`` was the
+partition's second-worst endpoint in run 22, -9.4 ps before its ECO), and
+the partition's extra hold on its AXI inputs may have put buffers on the
+shared part of that net; which of the two costs the 50 ps was not read
+before the session ended. The trial was in global routing when this record
+was written.
+
+Machine and CI
+--------------
+
+Every run here was on one machine of 15 AMD EPYC cores and 48 GB. A CI dry
+run (``bash .ci/run`` from a fresh clone of commit b9bacde, an empty HOME
+and a copy of the shared folder beside it) passed 9 of 9 steps in 32 min 51
+s, beside run 23's global and detailed routing on eight threads; the
+earlier dry runs of release 1.0 took 14 minutes on an idle machine. The
+bench now runs 16 items, the ordering, idle and disable runs being longer,
+and mutants and coverage run on it at both levels.
+
+Stage keys
+----------
+
+The flow's stage keys held the checkout's path, so two checkouts of one
+commit could never be compared by key, and a second checkout rebuilt every
+stage. The keys now leave the path out (commits 968e112 and a0d2d09). A
+first form that removed only the path followed by a slash still differed on
+``PROJECT_ROOT=...`` in every OpenROAD stage's command, which a second
+checkout of run 22's commit showed by running the partition's floorplan
+again; the form at this commit removes every occurrence.
+``tools/compare_builds.sh`` walks the stages of two builds in run order and
+prints, for each, whether its key and its outputs agree, and the first
+stage whose outputs differ. Run over one build against itself it reports
+every stage the same; no second build of the top has run yet, so the
+question of where run 21 and the clean build of release 1.0 parted stays
+open.
+
+What was not checked
+--------------------
+
+* The top was not laid out at release 1.0.1's RTL, so neither level is
+  signed off at this commit, and flat timing, idle power, the gate-level
+  checks, the hand-off and ``signoff run --release`` did not run on it.
+* No second build of the top ran, so the spread of the top's figures over
+  builds of one commit was not measured; the margins above rest on the
+  spread that run 19, run 21 and the clean build of release 1.0 showed.
+* The partition's 20 ps of extra hold on its AXI inputs was not yet
+  measured at the top.
+* The gap between the flow's transition estimate and extraction on the
+  nets that missed was not measured.

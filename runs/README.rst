@@ -73,6 +73,12 @@ run stage reached                level        WNS func   TNS func   hold     ove
     ECO, then the limits stage                (own STA,             (FF, own                  die, 54%
     FAIL (transition 332.7 ps                 SS)                   STA)
     at FF on a tie net)
+23  partition, tie cells split:  mcfe_port    -11.1 ps   n/a        -1.5 ps  0          n/a   12,057 um2    16_release_1_0_1.rst
+    global route; detailed                    (own STA,             (own                      die, 54%
+    route unfinished                          GR)                   STA, GR)
+24  top trial on run 22's views: mcfe_top     -45.7 ps   -171.8 ps  +9.2 ps  n/a        n/a   0.1259 mm2    16_release_1_0_1.rst
+    after the tree                            (own STA,  (own STA)  (FF)                      die
+                                              tree)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Run 22's figures are our own timing on its ECO's database, extracted by the
