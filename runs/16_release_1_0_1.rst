@@ -212,8 +212,8 @@ After the tree func read WNS +17.6 ps and WHS +7.9 ps with 1,475 hold
 buffers; at global route WNS -11.1 ps (the selector to ``raddr_in[0]``, and
 ``sleep_ack``) and WHS -1.5 ps (``u_queue/g_entry[28].line_q[23]``), with
 647 hold buffers, no overflow and 54% utilization. Detailed routing read
-11,897 and then 1,938 violations in its first two rounds, and was still
-running when this record was written, so run 23 has no routed figures.
+11,897 and then 1,938 violations in its first two rounds, and was stopped
+at the end of the session, so run 23 has no routed figures.
 
 Run 24: a trial of the top on run 22's partition
 ------------------------------------------------
@@ -233,16 +233,18 @@ After the tree, func at SS read WNS -45.7 ps, all of it on the partitions'
     u_port0/axi_wvalid (mcfe_port)       1280.05 1315.31  -35.26 (VIOLATED)
     u_port2/axi_wvalid (mcfe_port)       1315.45 1344.36  -28.91 (VIOLATED)
 
-The top's side of that path is its port buffer alone (an SLVT
-``BUFx12f``, 18.6 ps); the partition's view asks for 221.6 ps of setup at
+The top's side of that path is its port buffer alone (an SLVT ``BUFx12f``,
+18.6 ps); the partition's view asks for 221.6 ps of setup at
 ``axi_wvalid``. In release 1.0 the top's worst setup was +11.2 ps on
 ``axi0_wvalid``. The new W credit takes ``axi_wvalid`` through the credit's
 select and the registered W ready (``u_w_skid/in_ready`` was the
 partition's second-worst endpoint in run 22, -9.4 ps before its ECO), and
 the partition's extra hold on its AXI inputs may have put buffers on the
 shared part of that net; which of the two costs the 50 ps was not read
-before the session ended. The trial was in global routing when this record
-was written.
+before the session ended. The trial was stopped in global routing at the
+end of the session. Its picture after the tree is
+``pictures/mcfe_top_cts_run24.png``; run 22's routed partition is
+``pictures/mcfe_port_final_run22.png``.
 
 Machine and CI
 --------------

@@ -93,7 +93,8 @@ figures that ``signoff run --record`` last wrote: run 21's for both levels
 partition at the new outline, routed and without its wires, 0.1 um a
 pixel; run 21's partition is the same layout, its DEF byte for byte),
 ``mcfe_port_final_run22.png`` (the partition at release 1.0.1's RTL,
-routed, run 22), ``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
+routed, run 22), ``mcfe_top_cts_run24.png`` (the top trial on run 22's
+views after the tree, run 24), ``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
 (the top at the new outline, before the release), and
 the earlier ``mcfe_port_final.png`` (runs 8 and 10),
 ``mcfe_top_final.png`` (run 11), ``mcfe_top_final_run12.png``,
