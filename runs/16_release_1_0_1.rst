@@ -253,7 +253,8 @@ Every run here was on one machine of 15 AMD EPYC cores and 48 GB. A CI dry
 run (``bash .ci/run`` from a fresh clone of commit b9bacde, an empty HOME
 and a copy of the shared folder beside it) passed 9 of 9 steps in 32 min 51
 s, beside run 23's global and detailed routing on eight threads; the
-earlier dry runs of release 1.0 took 14 minutes on an idle machine. The
+earlier dry runs of release 1.0 took 14 minutes on an idle machine. At
+commit 034e509, with every run stopped, it passed 9 of 9 in 25 min 52 s. The
 bench now runs 16 items, the ordering, idle and disable runs being longer,
 and mutants and coverage run on it at both levels.
 
