@@ -73,12 +73,16 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # AXI: the top's 625 ps budget plus 50 ps for its port buffer and the wire
-# across the 5 um strip. In shift every port has the 4 ns of the top's scan
-# budget.
+# across the 5 um strip. Inputs keep 50 ps more, since the top's budget counts
+# from its own registers' mean clock arrival, which came 47 ps after the
+# partitions' in a trial of the top after its clock tree (record 16, run 24);
+# outputs gain that much instead. In shift every port has the 4 ns of the
+# top's scan budget.
 set axi_budget [expr {$mode eq "shift" ? 4000 : 675}]
+set axi_input_budget [expr {$mode eq "shift" ? 4000 : 725}]
 set axi_inputs [existing ports axi_* -filter "direction == input"]
 set axi_outputs [existing ports axi_* -filter "direction == output"]
-set_input_delay {*}$core -max $axi_budget $axi_inputs
+set_input_delay {*}$core -max $axi_input_budget $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max $axi_budget $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs

@@ -216,7 +216,8 @@ ports                              func, mbist             shift
 ================================== ======================= =====================
 spine-side inputs                  arrive by 60% (750 ps)  60% (6 ns)
 spine-side outputs                 leave by 25% (312 ps)   25% (2.5 ns)
-AXI inputs and outputs             675 ps                  4 ns
+AXI inputs                         725 ps                  4 ns
+AXI outputs                        675 ps                  4 ns
 ring ports, ``clk_req``            arrive by 60% and leave the same
                                    by 25% of 10 ns
 scan chains 0 to 12, ``scan_en``,  4 ns on ``clk``         4 ns
@@ -227,7 +228,9 @@ scan chain 13                      4 ns on ``ring_clk``    4 ns
 The partition's inputs are driven by ``BUFx4_ASAP7_75t_R``, its spine-side
 outputs see 8 fF and its AXI outputs 4 fF, the top's port buffer. The AXI
 budget is the top's 625 ps plus 50 ps for that buffer and its wire across the
-strip. The partition's SDC holds its spine-side ports in shift, and its ring
+strip. Inputs keep 50 ps more: the top's budget counts from the mean clock
+arrival of its own registers, which came 47 ps after the partitions' in a
+trial of the top after its clock tree (run 24). The partition's SDC holds its spine-side ports in shift, and its ring
 ports in every mode, to 60% and 25% of the period, which is stricter than the
 4 ns of its limits.
 
