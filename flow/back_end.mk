@@ -22,7 +22,7 @@ endef
 # global_and_detail LEVEL DIR SDC EXTRA_INPUTS
 define global_and_detail
 	$(call openroad_stage,$(1),$(2)/route,5_1_global_route,global_route.tcl,$(2)/cts/$(1).odb,$(3) $(FLOW_ROOT)/flow/repair.tcl $(4),$(2)/route/5_1_global_route.odb $(2)/route/5_1_global_route.rpt,func,SS)
-	$(call openroad_stage,$(1),$(2)/route,$(1),detail_route.tcl,$(2)/route/5_1_global_route.odb,$(4),$(2)/route/$(1).odb $(2)/route/$(1).rpt,func,SS)
+	$(call openroad_stage,$(1),$(2)/route,$(1),detail_route.tcl,$(2)/route/5_1_global_route.odb,$(4),$(2)/route/$(1).odb $(2)/route/$(1).rpt,func,SS,$(DETAIL_ROUTE_THREADS_$(1)))
 	$(call clocked_timing,$(1),$(2)/route,5_3_timing,$(2)/route/$(1).odb,$(3) $(4))
 endef
 
@@ -100,5 +100,5 @@ eco-limits-fails:
 	! env PROJECT_ROOT=$(FLOW_ROOT) LEVEL=mcfe_port STAGE_DIR=$(FLOW_BUILD)/tests/eco_limits \
 	  INPUT_DB=$(PORT_DIR)/eco/5_5_eco.odb OUTPUT_REPORT=$(FLOW_BUILD)/tests/eco_limits/limits.rpt \
 	  SIGNOFF_MODE=func CORNER=SS ECO_LIMITS_CASE=$(FLOW_ROOT)/tests/cases/eco_limits_heavy_load.tcl \
-	  $(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_limits.tcl
+	  $(OPENROAD_RUN) $(FLOW_THREADS) $(FLOW_ROOT)/flow/eco_limits.tcl
 	grep -q "LIMITS transition: [1-9]" $(FLOW_BUILD)/tests/eco_limits/limits.rpt

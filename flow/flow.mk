@@ -4,7 +4,14 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_STAGE   := $(FLOW_ROOT)/flow/stage.sh
 FLOW_THREADS := 8
 FLOW_TOOLS   := $(shell yosys -V) $(shell openroad -version)
-OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD_RUN := openroad -exit -no_init -threads
+
+# The partition's detailed route runs alone on the machine, since the top
+# waits for its views, and takes 14 threads: at 8 it took 158 minutes in
+# run 22, two thirds of the partition's layout. Its result is pinned to that
+# count as every other stage's is to 8.
+DETAIL_ROUTE_THREADS_mcfe_port := 14
+DETAIL_ROUTE_THREADS_mcfe_top  := $(FLOW_THREADS)
 export FLOW_HOME
 
 # The queue depth sizes the partition. A depth other than the planned 64
@@ -23,16 +30,16 @@ PORT_VIEWS := $(addprefix $(PORT_DIR)/views/mcfe_port,.lef _slow.lib _fast.lib _
 .PHONY: synth-top floorplan-top place-top place
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fails
 
-# openroad_stage LEVEL STAGE_DIR STEM SCRIPT INPUT EXTRA_INPUTS OUTPUTS MODE CORNER
+# openroad_stage LEVEL STAGE_DIR STEM SCRIPT INPUT EXTRA_INPUTS OUTPUTS MODE CORNER [THREADS]
 define openroad_stage
 	$(FLOW_STAGE) $(2)/$(3).sha256 \
 	  -i $(FLOW_ROOT)/flow/$(4) $(FLOW_ROOT)/flow/open.tcl $(FLOW_ROOT)/flow/$(1)/settings.tcl $(5) $(6) \
-	  -k "$(FLOW_TOOLS)" "threads $(FLOW_THREADS)" \
+	  -k "$(FLOW_TOOLS)" "threads $(or $(10),$(FLOW_THREADS))" \
 	  -o $(7) \
 	  -- env PROJECT_ROOT=$(FLOW_ROOT) LEVEL=$(1) STAGE_DIR=$(2) PORT_VIEWS_DIR=$(PORT_DIR)/views \
 	     INPUT_DB=$(5) OUTPUT_DB=$(2)/$(3).odb OUTPUT_REPORT=$(2)/$(3).rpt \
 	     SIGNOFF_MODE=$(8) CORNER=$(9) \
-	     $(OPENROAD_RUN) $(FLOW_ROOT)/flow/$(4)
+	     $(OPENROAD_RUN) $(or $(10),$(FLOW_THREADS)) $(FLOW_ROOT)/flow/$(4)
 endef
 
 define newline
