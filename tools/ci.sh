@@ -4,18 +4,21 @@ step_prefix=ci
 step_logs=build/ci
 source tools/steps.sh
 
-# FUNCTION
-step port_function signoff run signoff/mcfe_port.toml --only lock,design,bench,mutants,coverage
-step top_function signoff run signoff/mcfe_top.toml --only lock,design,bench,mutants,coverage
-
-# FLOW TO GLOBAL PLACEMENT
-step port_place make place-port abstract-port
-step top_synth make synth-top
+# FUNCTION, AND THE FLOW TO GLOBAL PLACEMENT, SIDE BY SIDE
+# The bench and mutant runs of each level and the partition's placement
+# share no files, so they start together. Each function run keeps its
+# report folder apart, since a run empties its folder first.
+step_start port_function signoff run signoff/mcfe_port.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_port_function
+step_start top_function signoff run signoff/mcfe_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
+step_start port_place make place-port abstract-port
+step_start top_synth make synth-top
+step_join port_function top_function port_place top_synth
 
 # CONSTRAINTS BEFORE ROUTING
 step macro_liberty make lib
-step port_early signoff run signoff/mcfe_port.toml --early build/mcfe_port/place/mcfe_port.odb
-step top_early signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth/mcfe_top.v -D port_views=build/mcfe_port/place_views
+step_start port_early signoff run signoff/mcfe_port.toml --early build/mcfe_port/place/mcfe_port.odb --out build/ci/signoff_port_early
+step_start top_early signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth/mcfe_top.v -D port_views=build/mcfe_port/place_views --out build/ci/signoff_top_early
+step_join port_early top_early
 
 # FLOORPLAN AND SCAN PLAN
 step floorplan_check make check-floorplan
