@@ -33,11 +33,13 @@ modes = ["func", "mbist"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 75.0]
 
-# AXI inputs come from the top's pins through one port buffer, taken as 50 ps
+# AXI ports meet the top's pins through one port buffer, taken as 50 ps; inputs
+# keep 50 ps more for the top's registers, whose clock arrives after the
+# partitions' (constraints/mcfe_port.sdc)
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.675]
+input_ns = [0.0, 0.725]
 output_ns = [0.0, 0.675]
 
 [[timing.port]]
