@@ -276,8 +276,10 @@ to ``u_port3`` in rows 0 to 3, and the east column holds ``u_port7`` to
 ``u_port4`` in rows 0 to 3. Write data runs down the spine in an OR chain with
 one register per row. Each row register takes the OR of the chain above it and
 the ``wd_*`` of the two ports of its row, and the register of row 3 feeds the
-south FIFO. The top masks the ``wd_*`` of a port whose clock is stopped or
-stopping at the chain input.
+south FIFO. The chain takes the ports' ``wd_*`` unmasked: a partition
+registers zeros on them in every cycle in which it sends no beat, and its
+clock stops only after it has reported ``port_idle``, which it does no earlier
+than the edge that registers those zeros after its last beat.
 
 For a write granted in cycle A to a port in row r, the top sends ``gnt_pull``
 so that it is at the partition pin in cycle A+1+r. Every write then reaches the
