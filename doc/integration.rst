@@ -1,18 +1,20 @@
 Polyhalite-MCFE integration notes
 =================================
 
-Polyhalite-MCFE is one hard macro (``mcfe_top``, 308.448 by 408.24 um) that
-the SoC places beside each LPDDR5 x16 DRAM controller. Inside it, eight copies
-of the port partition (``mcfe_port``) stand in two columns either side of a
-spine that holds the arbiter, the data paths to the controller and the memory
-BIST controller. The ports, registers and the behaviour seen at them are in
-the interface note (*Polyhalite-MCFE interface*), and the design itself is in
-the specification (*Polyhalite-MCFE specification*).
+Polyhalite-MCFE is one hard macro (``mcfe_top``, 309.312 by 408.24 um in
+run 26) that the SoC places beside each LPDDR5 x16 DRAM controller. Inside it,
+eight copies of the port partition (``mcfe_port``) stand in two columns either
+side of a spine that holds the arbiter, the data paths to the controller and
+the memory BIST controller. The ports, registers and the behaviour seen at
+them are in the interface note (*Polyhalite-MCFE interface*), and the design
+itself is in the specification (*Polyhalite-MCFE specification*).
 
-These notes are for the engineer who places the block in the SoC. Unless a
-row or sentence names another run, figures come from run 21 (``runs/``),
-the release run, whose layouts are those of the hand-off views below: the
-partition is 129.816 by 92.88 um and the block 308.448 by 408.24 um.
+These notes are for the engineer who places the block in the SoC. They
+describe release 1.0.1, whose partition was built in run 25 and whose top was
+built on it in run 26. The partition is 130.248 by 92.88 um (12,097 um2, run
+25) and the block 309.312 by 408.24 um (0.1263 mm2, run 26). A few figures
+are still those of release 1.0 (run 21), because the check behind them has not
+run on the new build, and they say so.
 
 Placement and pins
 ------------------
@@ -27,8 +29,10 @@ We expect the block to be placed with:
   ``dram_*`` pins, ``clk`` and ``rst_n`` are;
 * the ring, scan and test pins on the north edge.
 
-The pins, read from the hand-off LEF (run 21). Positions are pin centres
-along the edge, from the block's lower left corner.
+The pins of run 26 were read from the PINS section of the top's final DEF,
+because the hand-off LEF of release 1.0.1 had not been written when these notes
+were revised. Positions are pin centres along the edge, from the block's lower
+left corner.
 
 =============================== ===== ====== =============== =========================
 interface                       pins  edge   layers          position (um)
@@ -41,21 +45,21 @@ AXI port 4                      402   east   M4, M6          y 37.3 to 103.6
 AXI port 5                      402   east   M4, M6          y 136.8 to 203.0
 AXI port 6                      402   east   M4, M6          y 209.5 to 268.1
 AXI port 7                      402   east   M4, M6          y 309.0 to 367.6
-DRAM controller (``dram_*``)    340   south  M5, M7          x 139.9 to 166.2
-``clk``                         1     south  M5              x 154.21
-``rst_n``                       1     south  M5              x 155.20
-ring (``ring_in_*``,            34    north  M7              x 151.3 to 157.3
+DRAM controller (``dram_*``)    340   south  M5, M7          x 140.4 to 166.6
+``clk``                         1     south  M5              x 154.64
+``rst_n``                       1     south  M5              x 153.37
+ring (``ring_in_*``,            34    north  M7              x 151.6 to 157.0
 ``ring_out_*``)
-``ring_clk``                    1     north  M5              x 154.21
-``ring_rst_n``                  1     north  M7              x 156.75
-``scan_in``                     125   north  M7 (chains 0 to  x 128.7 to 194.2
+``ring_clk``                    1     north  M5              x 154.64
+``ring_rst_n``                  1     north  M7              x 157.26
+``scan_in``                     125   north  M7 (chains 0 to  x 129.2 to 194.6
                                              55), M5 (56
                                              to 124)
-``scan_out``                    125   north  M7 (chains 0 to  x 129.0 to 170.4
+``scan_out``                    125   north  M7 (chains 0 to  x 129.5 to 170.8
                                              55 and 112 to
                                              124), M5 (56
                                              to 111)
-``scan_en``, ``test_mode``      2     north  M5              x 164.22, 164.12
+``scan_en``, ``test_mode``      2     north  M5              x 164.60, 164.51
 ``VDD``, ``VSS``                2     die    M8, M9          straps every 12.5 um
 =============================== ===== ====== =============== =========================
 
@@ -76,16 +80,18 @@ qualified by a synchronized signal.
 clock        pin          period                       uncertainty,     insertion to the
                                                        setup / hold     top's registers,
                                                                         mean at SS / FF
+                                                                        (run 26)
 ============ ============ ============================ ================ =====================
-``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        680.1 / 398.2 ps
+``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        639.4 / 371.5 ps
                           10 ns (shift)
-``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       346.8 / 212.1 ps
+``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       352.0 / 215.3 ps
 ============ ============ ============================ ================ =====================
 
-The insertion figures come from ``make figures-top`` on run 21. The same run
-signed off a port skew of 30.1 ps and a clock slew of 40.8 ps at TT, and read
-27.9 to 29.7 ps of slew at the partitions' ``clk`` pins and 18.9 to 20.3 ps at their
-``ring_clk`` pins at TT, against the 60 ps clock-slew limit.
+The insertion figures come from ``make figures-top`` on run 26, which read
+28.1 to 29.0 ps of slew at the partitions' ``clk`` pins and 20.1 to 20.7 ps at
+their ``ring_clk`` pins at TT, against the 60 ps clock-slew limit. The same run
+signed off a port skew of 44.7 ps on ``clk`` at SS, against 62.5 ps, and a clock
+slew of 37.1 ps at TT.
 
 * ``clk`` is the 800 MHz core clock and is shared with the DRAM controller. The
   block's tree starts at its south pin, with a trunk of our own up the spine
@@ -205,7 +211,8 @@ The hand-off SDC of each mode carries these budgets as numbers. Each input or
 output delay names the register whose clock arrival is nearest the mean
 (``-reference_pin``): ``u_write_data/g_entry[5].value[4]$_DFF_P_`` for
 ``clk`` and ``u_registers/ring_slot_port[95]$_SDFFE_PN0P_`` for ``ring_clk``
-(run 21).
+in run 21. The top's hand-off SDC of release 1.0.1 had not been written when
+these notes were revised, so its reference registers are not yet known.
 
 The partition's views are part of the hand-off as well, so its budgets
 inside the top are listed here. They come from ``constraints/mcfe_port.sdc``
@@ -249,6 +256,10 @@ VDD          M8    33            y 8.64
 VSS          M8    33            y 5.44
 ============ ===== ============= ====================================
 
+The straps were counted in the top's final DEF of run 26, the M9 straps from its
+pins and the M8 straps from its special nets. The northmost VDD strap on M8
+(y 403.16) is 0.45 um wide and is broken between x 144.1 and 165.1 um.
+
 The M9 straps are the block's supply pins in its database. The hand-off LEF
 lists the M8 straps as pins of the same nets as well, since they join the M9
 straps through the block's own vias.
@@ -276,9 +287,9 @@ is outside this budget.
 =========== ======= ================================== =====================
 level       budget  measured (static, 0.7 V)           run
 =========== ======= ================================== =====================
-partition   1.0%    VDD 0.18% (1.23 mV), VSS 0.19%     21 (sign-off)
-top grid    2.0%    VDD 1.11% (7.74 mV at u_port2),    21 (sign-off)
-                    VSS 1.22% (8.57 mV at u_port4)
+partition   1.0%    VDD 0.165% (1.15 mV), VSS 0.204%   25 (sign-off)
+top grid    2.0%    VDD 1.10% (7.7 mV at u_port2),     26 (sign-off)
+                    VSS 1.22% (8.51 mV at u_port3)
 =========== ======= ================================== =====================
 
 Estimates
@@ -289,9 +300,9 @@ the following figures are estimates:
 
 * every timing figure on a path into or out of a register file, at every
   corner, since the macros are timed on their typical view with a 10% derate;
-* the block's power of 128.2 mW at TT under the sustained workload
-  (run 21), of which 120.7 mW is the eight partitions at 15.09 mW
-  each, each counting its six SRAMs at the specification's 1.5 mW;
+* the block's power of 129.5 mW at TT under the sustained workload
+  (run 26), of which 122.1 mW is the eight partitions at 15.26 mW
+  each (run 25), each counting its six SRAMs at the specification's 1.5 mW;
 * the IR drops above, which rest on the same power.
 
 Test
@@ -304,19 +315,20 @@ chain 14N + j.
 =============================== ==================== ============ =========
 top chains                      flops of             clock        flops
 =============================== ==================== ============ =========
-14N + 0 to 14N + 11, N = 0 to 7 ``u_portN``          ``clk``      422 each
-14N + 12                        ``u_portN``          ``clk``      410
+14N + 0 to 14N + 11, N = 0 to 7 ``u_portN``          ``clk``      423 each
+14N + 12                        ``u_portN``          ``clk``      418
 14N + 13                        ``u_portN``          ``ring_clk`` 108
 112 to 122                      the top              ``clk``      385 each
-123                             the top              ``clk``      383
+123                             the top              ``clk``      382
 124                             the top              ``ring_clk`` 417
 =============================== ==================== ============ =========
 
-The flop counts come from the chain tables of run 21. Nine chains shift on
-``ring_clk`` and the longest chain holds 422 flops. ``make scan-shift-port``
-and ``make scan-shift-top`` (run 21) shifted every chain at gate level with
-these lengths, on each level's own final netlist: the top's run loads the
-partitions' final netlists inside it, not their views.
+The flop counts come from the chain tables of run 25 for the partitions and
+run 26 for the top. Nine chains shift on ``ring_clk`` and the longest chain
+holds 423 flops. ``make scan-shift-port`` (run 25) and ``make scan-shift-top``
+(run 26) shifted every chain at gate level with these lengths, on each level's
+own final netlist: the top's run loads the partitions' final netlists inside
+it, not their views.
 
 To shift:
 
@@ -325,7 +337,7 @@ To shift:
 * raise ``scan_en`` to shift and lower it to capture;
 * pulse ``clk`` and ``ring_clk`` at 10 ns, as the shift constraints time them,
   with the scan pins at 4 ns of that period on their own clock;
-* shift 422 cycles to load or unload every chain.
+* shift 423 cycles to load or unload every chain.
 
 Every SDFH drives the next flop's scan input from QN, so each ``scan_out``
 repeats its ``scan_in`` after the chain's flop count, inverted when that count
@@ -359,8 +371,8 @@ step ring access                                                    header, data
 The march takes 2,585 core cycles (3.2 us at 800 MHz) from start to done: a
 wait of 8 cycles, one clear cycle, 1,280 operations for each of two
 backgrounds, 8 cycles of drain and 8 of flush. ``MBIST_CYCLES`` read 2,585 in
-the bench's ``+test=mbist`` run at both levels (sign-off of run 21), with all
-48 macros passing.
+the bench's ``+test=mbist`` run at both levels (sign-off of run 25 and of
+run 26), with all 48 macros passing.
 
 Known weaknesses
 ----------------
@@ -369,9 +381,14 @@ These stay open in the hand-off:
 
 * Hold at the top is thin on the AXI valid inputs, whose nets reach both a
   partition pin and the spine's wake-up registers: +1.3 ps at FF through
-  the views and +0.6 ps flat (run 21). Timed flat, with the partition's
-  own netlist, hold on those pins read about 1.2 ps less than through the
-  views in run 19; the cause of that gap was not traced.
+  the views and +0.6 ps flat in release 1.0 (run 21). Run 26's sign-off
+  reports only the worst hold, so those inputs have at least +1.6 ps through
+  the views there, and flat timing has not run for it. Timed flat, with the
+  partition's own netlist, hold on those pins read about 1.2 ps less than
+  through the views in run 19; the cause of that gap was not traced.
+* The top's worst hold at FF through the views in run 26, +1.6 ps, is on
+  ``ring_in_data[6]`` into the top node's ring hop
+  (``u_registers/u_hop/in_data[6]``).
 * The Liberty views carry the 5% OCV inside the block on every input check
   and output arc, but their input checks are single values taken at zero
   input slew with an ideal clock edge at the clock pins, their output arcs
@@ -394,8 +411,9 @@ These stay open in the hand-off:
 * The router's checker, run by the flow over the routed top, lists markers at
   its own region edges that sign-off's run of the same checker does not; the
   ECO routes their nets again.
-* The top has 28,356 placed standard cells of its own cells, of which hold repair adds 2,881 buffers
-  (run 21, ``make hold-causes``).
+* The top has 27,312 placed standard cells of its own (run 26). In release
+  1.0, hold repair added 2,881 buffers to run 21's 28,356 (``make
+  hold-causes``), which has not run for run 26.
 * The register files have no layout in the kit, so their cells in both GDS
   files are empty and must be filled with the memories' own layout before the
   SoC's stream is complete.
@@ -413,7 +431,9 @@ The views of release 1.0 were written by ``make handoff`` at commit c6e2946
 from the layouts of run 21, with every flow stage up to date, and ``make
 handoff-check`` passed on them (record 15). Both Liberty views of the top
 and of the partition carry the 5% OCV inside the block, the top's reset
-arcs included.
+arcs included. The views of release 1.0.1 (runs 25 and 26, commit 3eb6a0a)
+were still being written when these notes were revised, and ``make
+handoff-check`` has not run on them.
 
 ================================ ===============================================
 file (in ``mcfe_port/`` and      content
