@@ -122,8 +122,12 @@ estimate_parasitics -placement
 repair_by_mode 10 10
 
 # DETAILED PLACEMENT
+# A level may leave mirroring out (::tree_mirroring 0): at the top it broke
+# ties between chained clock buffers differently in two builds of one commit.
 detailed_placement
-optimize_mirroring
+if {![info exists ::tree_mirroring] || $::tree_mirroring} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
