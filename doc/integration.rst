@@ -379,13 +379,13 @@ Known weaknesses
 
 These stay open in the hand-off:
 
-* Hold at the top is thin on the AXI valid inputs, whose nets reach both a
-  partition pin and the spine's wake-up registers: +1.3 ps at FF through
-  the views and +0.6 ps flat in release 1.0 (run 21). Run 26's sign-off
-  reports only the worst hold, so those inputs have at least +1.6 ps through
-  the views there, and flat timing has not run for it. Timed flat, with the
-  partition's own netlist, hold on those pins read about 1.2 ps less than
-  through the views in run 19; the cause of that gap was not traced.
+* Hold on the AXI valid inputs, whose nets reach both a partition pin and
+  the spine's wake-up registers, was thin in release 1.0: +1.3 ps at FF
+  through the views and +0.6 ps flat (run 21). In run 26 every path across
+  the partition boundary holds by at least +12.6 ps flat at FF, and the
+  top's sign-off reads at least +1.6 ps through the views. Timed flat, hold
+  on those pins read about 1.2 ps less than through the views in run 19;
+  the cause of that gap was not traced.
 * The top's worst hold at FF through the views in run 26, +1.6 ps, is on
   ``ring_in_data[6]`` into the top node's ring hop
   (``u_registers/u_hop/in_data[6]``).
@@ -432,8 +432,8 @@ from the layouts of run 21, with every flow stage up to date, and ``make
 handoff-check`` passed on them (record 15). Both Liberty views of the top
 and of the partition carry the 5% OCV inside the block, the top's reset
 arcs included. The views of release 1.0.1 (runs 25 and 26, commit 3eb6a0a)
-were still being written when these notes were revised, and ``make
-handoff-check`` has not run on them.
+have not been written: ``make handoff`` was stopped in the top's slow
+Liberty view, and ``make handoff-check`` has not run on them.
 
 ================================ ===============================================
 file (in ``mcfe_port/`` and      content

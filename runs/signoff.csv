@@ -1,43 +1,43 @@
 name,figure,value
 mcfe_port,bench_channel_util_pct,100
-mcfe_port,bench_cycles,6956
-mcfe_port,bench_idle_end_ns,6719.4
-mcfe_port,bench_idle_start_ns,4220
+mcfe_port,bench_cycles,6919
+mcfe_port,bench_idle_end_ns,26709.4
+mcfe_port,bench_idle_start_ns,24210
 mcfe_port,bench_load_end_ns,6759.4
 mcfe_port,bench_load_start_ns,1759.4
 mcfe_port,bench_march_cycles,2585
 mcfe_port,bench_read_issue_latency_cycles,10
-mcfe_port,cell_area_um2,4639.76
-mcfe_port,core_area_um2,11818
-mcfe_port,die_area_um2,12057.3
+mcfe_port,cell_area_um2,4713.16
+mcfe_port,core_area_um2,11857.6
+mcfe_port,die_area_um2,12097.4
 mcfe_port,excepted_endpoints,364
 mcfe_port,exceptions,12
-mcfe_port,hold_slack_ns,0.01079
+mcfe_port,hold_slack_ns,0.007575
 mcfe_port,max_delays_ns,1.25
 mcfe_port,period_ns,1.25
-mcfe_port,power_mw,15.0883
-mcfe_port,setup_slack_ns,0.001135
-mcfe_port,synth_cells,27064
-mcfe_port,timed_endpoints,35908
-mcfe_port,wire_length_um,240178
+mcfe_port,power_mw,15.2581
+mcfe_port,setup_slack_ns,0.008777
+mcfe_port,synth_cells,27197
+mcfe_port,timed_endpoints,36009
+mcfe_port,wire_length_um,243680
 mcfe_top,bench_channel_util_pct,100
-mcfe_top,bench_cycles,6956
-mcfe_top,bench_idle_end_ns,6719.4
-mcfe_top,bench_idle_start_ns,4220
+mcfe_top,bench_cycles,6919
+mcfe_top,bench_idle_end_ns,26709.4
+mcfe_top,bench_idle_start_ns,24210
 mcfe_top,bench_load_end_ns,6759.4
 mcfe_top,bench_load_start_ns,1759.4
 mcfe_top,bench_march_cycles,2585
 mcfe_top,bench_read_issue_latency_cycles,10
-mcfe_top,cell_area_um2,4131.46
-mcfe_top,core_area_um2,125148
-mcfe_top,die_area_um2,125921
+mcfe_top,cell_area_um2,4060.47
+mcfe_top,core_area_um2,125500
+mcfe_top,die_area_um2,126274
 mcfe_top,excepted_endpoints,2840
 mcfe_top,exceptions,14
-mcfe_top,hold_slack_ns,0.001293
+mcfe_top,hold_slack_ns,0.001629
 mcfe_top,max_delays_ns,1.25
 mcfe_top,period_ns,1.25
-mcfe_top,power_mw,128.234
-mcfe_top,setup_slack_ns,0.011216
-mcfe_top,synth_cells,18779
-mcfe_top,timed_endpoints,45281
-mcfe_top,wire_length_um,492592
+mcfe_top,power_mw,129.515
+mcfe_top,setup_slack_ns,0.004105
+mcfe_top,synth_cells,19444
+mcfe_top,timed_endpoints,45275
+mcfe_top,wire_length_um,495086
