@@ -122,12 +122,11 @@ estimate_parasitics -placement
 repair_by_mode 10 10
 
 # DETAILED PLACEMENT
-# A level may leave mirroring out (::tree_mirroring 0): at the top it broke
-# ties between chained clock buffers differently in two builds of one commit.
+# No optimize_mirroring: from one database and key it broke ties
+# differently in two runs, flipping chained clock buffers at the top (runs
+# 26 and 27) and a hold buffer in the partition (the tree stage of run 28
+# against run 25's). Detailed placement's orientations stand.
 detailed_placement
-if {![info exists ::tree_mirroring] || $::tree_mirroring} {
-  optimize_mirroring
-}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -215,8 +215,9 @@ foreach term [$block getBTerms] {
 }
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it breaks ties differently from run to run (see
+# the tree stage).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -25,10 +25,3 @@ set scan_ring_chain    124
 set place_density      0.50
 set split_tie_cells    1      ;# one TIELO drove the 32 constant AXI outputs across the die
 
-# CLOCK TREE
-# Two builds of one commit (runs 26 and 27) parted at the tree stage's
-# optimize_mirroring alone: from the same database it flipped one or the
-# other of two chained clock buffers, three cells in all, whose shared net
-# shrinks the same either way. The top's tree stage keeps detailed
-# placement's orientations.
-set tree_mirroring     0
