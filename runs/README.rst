@@ -87,6 +87,15 @@ run stage reached                level        WNS func   TNS func   hold     ove
 27  second build of run 26's     mcfe_top     -39.4 ps   -109.7 ps  -3.9 ps  0          0     0.1263 mm2    17_release_1_0_1_built.rst
     commit: routed, parts at                  (own STA,  (own STA)  (FF,                      die
     the tree; not signed off                  routed)               own STA)
+28  release 1.0.1's partition    mcfe_port    +8.2 ps    0          +11.1 ps 0          0     12,097 um2    18_release_1_0_1_repeat.rst
+    without mirroring: SIGNOFF                                      (FF)                      die, 54.1%
+    PASS
+29  release 1.0.1's top on run   mcfe_top     +20.8 ps   0          +8.0 ps  0          0     0.1263 mm2    18_release_1_0_1_repeat.rst
+    28's views, without                       (own STA,  (own STA)  (FF,                      die
+    mirroring: ECO limits                     limits)               own STA)
+30  second build of run 29's     mcfe_top     +20.8 ps   0          +8.0 ps  0          0     0.1263 mm2    18_release_1_0_1_repeat.rst
+    commit: the same final DEF                (own STA,  (own STA)  (FF,                      die
+                                              limits)               own STA)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Run 22's figures are our own timing on its ECO's database, extracted by the
@@ -95,13 +104,15 @@ clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` last wrote: runs 25 and 26 (its
-earlier versions in git hold runs 10, 11, 13 to 15, 17, 19 and 21). Pictures of the placed and routed levels are in ``pictures/``:
+figures that ``signoff run --record`` last wrote: run 28 for the
+partition and run 26 for the top (its earlier versions in git hold runs
+10, 11, 13 to 15, 17, 19, 21 and 25). Pictures of the placed and routed levels are in ``pictures/``:
 ``mcfe_port_final_run17.png`` and ``mcfe_port_placed_run17.png`` (the
 partition at the new outline, routed and without its wires, 0.1 um a
 pixel; run 21's partition is the same layout, its DEF byte for byte),
-``mcfe_port_final_run25.png`` and ``mcfe_top_final_run26.png`` (release
-1.0.1's build, routed), ``mcfe_port_final_run22.png`` (the partition at
+``mcfe_port_final_run28.png`` and ``mcfe_top_final_run29.png`` (release
+1.0.1 without mirroring, routed), ``mcfe_port_final_run25.png`` and
+``mcfe_top_final_run26.png`` (release 1.0.1's first build, routed), ``mcfe_port_final_run22.png`` (the partition at
 release 1.0.1's RTL, routed, run 22), ``mcfe_top_cts_run24.png`` (the top trial on run 22's
 views after the tree, run 24), ``mcfe_top_final_run21.png`` (the released top), ``mcfe_top_final_run19.png``
 (the top at the new outline, before the release), and
@@ -123,6 +134,10 @@ Run 20 is a trial of commit f074e41's ECO on run 17's routed top, outside
 ``make`` (record 15). Run 21 is the release run, from a fresh clone of
 f074e41 with c6e2946 pulled in before any stage that it changes had run
 (record 15).
+
+Runs 28 to 30 were built at commit 20ba1b6, each in a fresh clone whose
+build folder held copies of earlier runs' stages; a stage whose inputs had
+not changed was found up to date (record 18).
 
 Runs 25 and 26 were laid out at commit 14244a4 and signed off at 3eb6a0a,
 whose flow inputs are the same; run 27 is a second checkout of 3eb6a0a

@@ -7,19 +7,19 @@ mcfe_port,bench_load_end_ns,6759.4
 mcfe_port,bench_load_start_ns,1759.4
 mcfe_port,bench_march_cycles,2585
 mcfe_port,bench_read_issue_latency_cycles,10
-mcfe_port,cell_area_um2,4713.16
+mcfe_port,cell_area_um2,4697.75
 mcfe_port,core_area_um2,11857.6
 mcfe_port,die_area_um2,12097.4
 mcfe_port,excepted_endpoints,364
 mcfe_port,exceptions,12
-mcfe_port,hold_slack_ns,0.007575
+mcfe_port,hold_slack_ns,0.011147
 mcfe_port,max_delays_ns,1.25
 mcfe_port,period_ns,1.25
-mcfe_port,power_mw,15.2581
-mcfe_port,setup_slack_ns,0.008777
+mcfe_port,power_mw,15.2017
+mcfe_port,setup_slack_ns,0.008192
 mcfe_port,synth_cells,27197
 mcfe_port,timed_endpoints,36009
-mcfe_port,wire_length_um,243680
+mcfe_port,wire_length_um,243524
 mcfe_top,bench_channel_util_pct,100
 mcfe_top,bench_cycles,6919
 mcfe_top,bench_idle_end_ns,26709.4
