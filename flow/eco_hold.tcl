@@ -67,7 +67,29 @@ if {[file exists $check_report]} {
 # BEFORE
 set hold_before [slack_ps min]
 set setup_before [slack_ps max]
-if {$hold_before >= 0 && ![llength $marker_nets]} {
+set hold_margin 10
+
+# PORT PATHS UNDER THE MARGIN
+# A port's budget is timed from the register whose clock arrives nearest the
+# mean of the level's registers. At a level that holds partitions, flat
+# timing adds the partitions' registers to that mean: in run 32 the
+# reference came 10.2 ps earlier at SS, and a scan input of the top that
+# sign-off read at +9.3 ps read -1.0 ps flat. There, every pin that an input
+# port reaches under 15 ps of hold is taken too, whether or not the level
+# misses hold.
+set port_margin 15
+set port_ends {}
+if {[llength [get_cells -quiet -filter "ref_name == mcfe_port" *]]} {
+  foreach path [find_timing_paths -path_delay min -slack_max $port_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} continue
+    lappend port_ends [get_full_name [get_property $path endpoint]]
+  }
+}
+set port_ends [lsort -unique $port_ends]
+puts "ECO [llength $port_ends] endpoints reached from input ports under $port_margin ps of hold"
+
+if {$hold_before >= 0 && ![llength $marker_nets] && ![llength $port_ends]} {
   puts [format "ECO hold met, WHS %.1f ps, WNS %.1f ps at SS and FF: no hold buffers added" \
     $hold_before $setup_before]
   return
@@ -93,7 +115,6 @@ global_route -start_incremental
 # repaired too, and its own paths are left out of hold. The margin covers the
 # new wires, which the timer sees only once the block is extracted again.
 set_dont_use *_ASAP7_75t_SL
-set hold_margin 10
 if {$hold_before < 0} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
@@ -155,9 +176,10 @@ proc slower_twin {master} {
   return ""
 }
 set vt_swapped [dict create]
-foreach name $left_pins {
+foreach name [lsort -unique [concat $left_pins $port_ends]] {
   set swaps 0
-  while {[get_property [get_pins $name] slack_min] < $hold_margin} {
+  set margin [expr {$name in $port_ends ? $port_margin : $hold_margin}]
+  while {[get_property [get_pins $name] slack_min] < $margin} {
     set net [get_nets -of_objects [get_pins $name]]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} break
@@ -182,7 +204,7 @@ foreach name $left_pins {
       [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
   }
 }
-puts "ECO [dict size $vt_swapped] drivers of partition pins swapped to a slower threshold for hold"
+puts "ECO [dict size $vt_swapped] drivers of partition pins and port paths swapped to a slower threshold for hold"
 
 # NEW CELLS
 set buffers {}
