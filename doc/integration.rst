@@ -2,7 +2,7 @@ Polyhalite-MCFE integration notes
 =================================
 
 Polyhalite-MCFE is one hard macro (``mcfe_top``, 309.312 by 408.24 um in
-run 26) that the SoC places beside each LPDDR5 x16 DRAM controller. Inside it,
+run 33) that the SoC places beside each LPDDR5 x16 DRAM controller. Inside it,
 eight copies of the port partition (``mcfe_port``) stand in two columns either
 side of a spine that holds the arbiter, the data paths to the controller and
 the memory BIST controller. The ports, registers and the behaviour seen at
@@ -10,9 +10,10 @@ them are in the interface note (*Polyhalite-MCFE interface*), and the design
 itself is in the specification (*Polyhalite-MCFE specification*).
 
 These notes are for the engineer who places the block in the SoC. They
-describe release 1.0.1, whose partition was built in run 25 and whose top was
-built on it in run 26. The partition is 130.248 by 92.88 um (12,097 um2, run
-25) and the block 309.312 by 408.24 um (0.1263 mm2, run 26). A few figures
+describe release 1.0.1 (commit c7f2c57), whose partition was built in run 31
+and whose top was built on it in runs 32 and 33. The partition is 130.248 by
+92.88 um (12,097 um2, run 31) and the block 309.312 by 408.24 um (0.1263 mm2,
+run 33). A few figures
 are still those of release 1.0 (run 21), because the check behind them has not
 run on the new build, and they say so.
 
@@ -29,9 +30,7 @@ We expect the block to be placed with:
   ``dram_*`` pins, ``clk`` and ``rst_n`` are;
 * the ring, scan and test pins on the north edge.
 
-The pins of run 26 were read from the PINS section of the top's final DEF,
-because the hand-off LEF of release 1.0.1 had not been written when these notes
-were revised. Positions are pin centres along the edge, from the block's lower
+The pins were read from the hand-off LEF of release 1.0.1 (run 33). Positions are pin centres along the edge, from the block's lower
 left corner.
 
 =============================== ===== ====== =============== =========================
@@ -80,18 +79,18 @@ qualified by a synchronized signal.
 clock        pin          period                       uncertainty,     insertion to the
                                                        setup / hold     top's registers,
                                                                         mean at SS / FF
-                                                                        (run 26)
+                                                                        (run 33)
 ============ ============ ============================ ================ =====================
-``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        639.4 / 371.5 ps
+``clk``      south, M5    1.25 ns (func, mbist),       40 / 8 ps        628.6 / 368.2 ps
                           10 ns (shift)
-``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       352.0 / 215.3 ps
+``ring_clk`` north, M5    10 ns in every mode          300 / 8 ps       354.8 / 217.4 ps
 ============ ============ ============================ ================ =====================
 
-The insertion figures come from ``make figures-top`` on run 26, which read
-28.1 to 29.0 ps of slew at the partitions' ``clk`` pins and 20.1 to 20.7 ps at
+The insertion figures come from ``make figures-top`` on run 33, which read
+28.2 to 28.9 ps of slew at the partitions' ``clk`` pins and 20.7 to 22.6 ps at
 their ``ring_clk`` pins at TT, against the 60 ps clock-slew limit. The same run
-signed off a port skew of 44.7 ps on ``clk`` at SS, against 62.5 ps, and a clock
-slew of 37.1 ps at TT.
+signed off a port skew of 33.9 ps on ``clk`` at SS, against 62.5 ps, and a clock
+slew of 44.3 ps at TT.
 
 * ``clk`` is the 800 MHz core clock and is shared with the DRAM controller. The
   block's tree starts at its south pin, with a trunk of our own up the spine
@@ -209,10 +208,9 @@ Every pin is held to a transition of 320 ps, and cell and net delays carry a
 
 The hand-off SDC of each mode carries these budgets as numbers. Each input or
 output delay names the register whose clock arrival is nearest the mean
-(``-reference_pin``): ``u_write_data/g_entry[5].value[4]$_DFF_P_`` for
-``clk`` and ``u_registers/ring_slot_port[95]$_SDFFE_PN0P_`` for ``ring_clk``
-in run 21. The top's hand-off SDC of release 1.0.1 had not been written when
-these notes were revised, so its reference registers are not yet known.
+(``-reference_pin``): ``u_write_data/g_entry[14].value[133]$_DFF_P_`` for
+``clk`` and ``u_registers/ring_read_threshold[6]$_SDFFE_PN0P_`` for
+``ring_clk`` in release 1.0.1 (run 33).
 
 The partition's views are part of the hand-off as well, so its budgets
 inside the top are listed here. They come from ``constraints/mcfe_port.sdc``
@@ -300,9 +298,9 @@ the following figures are estimates:
 
 * every timing figure on a path into or out of a register file, at every
   corner, since the macros are timed on their typical view with a 10% derate;
-* the block's power of 129.5 mW at TT under the sustained workload
-  (run 26), of which 122.1 mW is the eight partitions at 15.26 mW
-  each (run 25), each counting its six SRAMs at the specification's 1.5 mW;
+* the block's power of 129.1 mW at TT under the sustained workload
+  (run 33), of which 121.6 mW is the eight partitions at 15.20 mW
+  each (run 31), each counting its six SRAMs at the specification's 1.5 mW;
 * the IR drops above, which rest on the same power.
 
 Test
@@ -323,10 +321,10 @@ top chains                      flops of             clock        flops
 124                             the top              ``ring_clk`` 417
 =============================== ==================== ============ =========
 
-The flop counts come from the chain tables of run 25 for the partitions and
-run 26 for the top. Nine chains shift on ``ring_clk`` and the longest chain
-holds 423 flops. ``make scan-shift-port`` (run 25) and ``make scan-shift-top``
-(run 26) shifted every chain at gate level with these lengths, on each level's
+The flop counts come from the chain tables of run 31 for the partitions and
+run 33 for the top. Nine chains shift on ``ring_clk`` and the longest chain
+holds 423 flops. ``make scan-shift-port`` (run 31) and ``make scan-shift-top``
+(run 33) shifted every chain at gate level with these lengths, on each level's
 own final netlist: the top's run loads the partitions' final netlists inside
 it, not their views.
 
@@ -371,8 +369,8 @@ step ring access                                                    header, data
 The march takes 2,585 core cycles (3.2 us at 800 MHz) from start to done: a
 wait of 8 cycles, one clear cycle, 1,280 operations for each of two
 backgrounds, 8 cycles of drain and 8 of flush. ``MBIST_CYCLES`` read 2,585 in
-the bench's ``+test=mbist`` run at both levels (sign-off of run 25 and of
-run 26), with all 48 macros passing.
+the bench's ``+test=mbist`` run at both levels (sign-off of run 31 and of
+run 33), with all 48 macros passing.
 
 Known weaknesses
 ----------------
@@ -381,14 +379,14 @@ These stay open in the hand-off:
 
 * Hold on the AXI valid inputs, whose nets reach both a partition pin and
   the spine's wake-up registers, was thin in release 1.0: +1.3 ps at FF
-  through the views and +0.6 ps flat (run 21). In run 26 every path across
-  the partition boundary holds by at least +12.6 ps flat at FF, and the
-  top's sign-off reads at least +1.6 ps through the views. Timed flat, hold
+  through the views and +0.6 ps flat (run 21). In run 33 every path across
+  the partition boundary holds by at least +9.6 ps flat at FF, and the
+  top's sign-off reads at least +8.3 ps through the views. Timed flat, hold
   on those pins read about 1.2 ps less than through the views in run 19;
   the cause of that gap was not traced.
-* The top's worst hold at FF through the views in run 26, +1.6 ps, is on
-  ``ring_in_data[6]`` into the top node's ring hop
-  (``u_registers/u_hop/in_data[6]``).
+* The top's worst hold at FF through the views in run 33, +8.3 ps, is from
+  ``u_port2/wd_mask[2]`` into the write data chain
+  (``u_write_data/g_chain[2].stage[130]``).
 * The Liberty views carry the 5% OCV inside the block on every input check
   and output arc, but their input checks are single values taken at zero
   input slew with an ideal clock edge at the clock pins, their output arcs
@@ -431,9 +429,9 @@ The views of release 1.0 were written by ``make handoff`` at commit c6e2946
 from the layouts of run 21, with every flow stage up to date, and ``make
 handoff-check`` passed on them (record 15). Both Liberty views of the top
 and of the partition carry the 5% OCV inside the block, the top's reset
-arcs included. The views of release 1.0.1 (runs 25 and 26, commit 3eb6a0a)
-have not been written: ``make handoff`` was stopped in the top's slow
-Liberty view, and ``make handoff-check`` has not run on them.
+arcs included. The views of release 1.0.1 were written by ``make handoff``
+at commit c7f2c57 from runs 31 and 33, with every flow stage up to date,
+and ``make handoff-check`` passed on them (record 19).
 
 ================================ ===============================================
 file (in ``mcfe_port/`` and      content

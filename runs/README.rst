@@ -96,6 +96,22 @@ run stage reached                level        WNS func   TNS func   hold     ove
 30  second build of run 29's     mcfe_top     +20.8 ps   0          +8.0 ps  0          0     0.1263 mm2    18_release_1_0_1_repeat.rst
     commit: the same final DEF                (own STA,  (own STA)  (FF,                      die
                                               limits)               own STA)
+31  release 1.0.1's partition    mcfe_port    +8.2 ps    0          +11.1 ps 0          0     12,097 um2    19_release_1_0_1_clean.rst
+    from an empty build folder:                                     (FF)                      die, 54.1%
+    SIGNOFF PASS, also with
+    --release; run 28's figures
+32  release 1.0.1's top from an  mcfe_top     +16.1 ps   0          +7.8 ps  0          0     0.1263 mm2    19_release_1_0_1_clean.rst
+    empty build folder: SIGNOFF                                     (FF);                     die, 80.6%
+    PASS; flat timing FAIL                                          flat
+                                                                    -1.0 ps
+                                                                    (SS)
+33  release 1.0.1's top: run     mcfe_top     +16.1 ps   0          +8.3 ps  0          0     0.1263 mm2    19_release_1_0_1_clean.rst
+    32's routed database, ECO                                       (FF);                     die, 80.6%
+    with a port margin: SIGNOFF                                     flat
+    PASS, flat timing PASS                                          +8.8 ps
+34  second build of run 33's     mcfe_top     +16.1 ps   0          +8.3 ps  0          0     0.1263 mm2    19_release_1_0_1_clean.rst
+    commit: the same final DEF                (own STA,  (own STA)  (FF,                      die
+                                              limits)               own STA)
 === ============================ ============ ========== ========== ======== ========== ===== ============= =========================
 
 Run 22's figures are our own timing on its ECO's database, extracted by the
@@ -104,12 +120,14 @@ clocks, the worst over func, shift and mbist at SS and FF. Run 7's figures
 are our own timing on a routed database, which then read no wire parasitics
 at all (run 10's record), so they rest on cell delays alone. Run 9 is timed
 on placement parasitics after the clock tree. ``signoff.csv`` holds the
-figures that ``signoff run --record`` last wrote: run 28 for the
-partition and run 26 for the top (its earlier versions in git hold runs
-10, 11, 13 to 15, 17, 19, 21 and 25). Pictures of the placed and routed levels are in ``pictures/``:
+figures that ``signoff run --record`` last wrote: runs 31 (the same
+values as run 28) and 33 (its earlier versions in git hold runs 10, 11,
+13 to 15, 17, 19, 21, 25 and 26). Pictures of the placed and routed levels are in ``pictures/``:
 ``mcfe_port_final_run17.png`` and ``mcfe_port_placed_run17.png`` (the
 partition at the new outline, routed and without its wires, 0.1 um a
 pixel; run 21's partition is the same layout, its DEF byte for byte),
+``mcfe_top_final_run33.png`` (release 1.0.1; run 31's partition draws
+byte for byte as ``mcfe_port_final_run28.png``),
 ``mcfe_port_final_run28.png`` and ``mcfe_top_final_run29.png`` (release
 1.0.1 without mirroring, routed), ``mcfe_port_final_run25.png`` and
 ``mcfe_top_final_run26.png`` (release 1.0.1's first build, routed), ``mcfe_port_final_run22.png`` (the partition at
@@ -138,6 +156,14 @@ f074e41 with c6e2946 pulled in before any stage that it changes had run
 Runs 28 to 30 were built at commit 20ba1b6, each in a fresh clone whose
 build folder held copies of earlier runs' stages; a stage whose inputs had
 not changed was found up to date (record 18).
+
+Runs 31 and 32 were built by ``make signoff`` in a fresh clone of commit
+1512b5e, whose flow inputs are those of 20ba1b6, into an empty build folder
+on a machine started afresh, whose earlier build folders were gone (the
+processor model of runs 28 to 30 was not recorded). Run 33 is a fresh
+clone of commit c7f2c57, which changes only the ECO stage, with copies of
+run 32's stages up to the route check, and run 34 a second clone of
+c7f2c57 with copies of run 32's stages up to the tree (record 19).
 
 Runs 25 and 26 were laid out at commit 14244a4 and signed off at 3eb6a0a,
 whose flow inputs are the same; run 27 is a second checkout of 3eb6a0a

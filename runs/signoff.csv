@@ -28,16 +28,16 @@ mcfe_top,bench_load_end_ns,6759.4
 mcfe_top,bench_load_start_ns,1759.4
 mcfe_top,bench_march_cycles,2585
 mcfe_top,bench_read_issue_latency_cycles,10
-mcfe_top,cell_area_um2,4060.47
+mcfe_top,cell_area_um2,4067.73
 mcfe_top,core_area_um2,125500
 mcfe_top,die_area_um2,126274
 mcfe_top,excepted_endpoints,2840
 mcfe_top,exceptions,14
-mcfe_top,hold_slack_ns,0.001629
+mcfe_top,hold_slack_ns,0.008333
 mcfe_top,max_delays_ns,1.25
 mcfe_top,period_ns,1.25
-mcfe_top,power_mw,129.515
-mcfe_top,setup_slack_ns,0.004105
+mcfe_top,power_mw,129.082
+mcfe_top,setup_slack_ns,0.016132
 mcfe_top,synth_cells,19444
 mcfe_top,timed_endpoints,45275
-mcfe_top,wire_length_um,495086
+mcfe_top,wire_length_um,495266
