@@ -313,8 +313,9 @@ CI
 
 A dry run of ``bash .ci/run`` from a fresh clone of 1512b5e, with an empty
 HOME and a copy of the shared folder beside it, passed 9 of 9 steps in 8
-min 24 s, beside run 31's placement and tree. Commit c7f2c57 and the commits that record it
-change no file that CI reads.
+min 24 s, beside run 31's placement and tree. A second, from a fresh clone of
+dea86ef (release 1.0.1 and its record; c7f2c57 changes no file that CI
+reads), passed 9 of 9 in 8 min 5 s on an otherwise idle machine.
 
 What was not checked
 --------------------
