@@ -36,6 +36,7 @@ include tools/design_figures/design_figures.mk
 include tools/view_check/view_check.mk
 include tools/handoff/handoff.mk
 include tools/hold_causes/hold_causes.mk
+include tools/mbist_defect/mbist_defect.mk
 
 # CI
 ci:

@@ -884,10 +884,9 @@ module mcfe_tb;
 
   task automatic test_mbist();
     bit [15:0] status;
-    bit [15:0] march;
+    bit [5:0]  no_fail[PORTS];
     Burst held;
     Burst probes[$];
-    int polls;
 
     // start refused under traffic
     feed_depth = 3;
@@ -916,36 +915,8 @@ module mcfe_tb;
     wait_port_status(16'h00ff, 16'hffff, "ports disabled and drained");
 
     // march test, twice, the second starting from the state the first left
-    for (int march_run = 0; march_run < 2; march_run++) begin
-      update(TOP, 16'd3);
-      ring_read(TOP, TOP_STATUS, status);
-      polls = 0;
-      while (!status[2] && polls < 30) begin
-        update(TOP);
-        ring_read(TOP, TOP_STATUS, status);
-        polls++;
-      end
-      $display("mbist: STATUS %h after %0d polls", status, polls);
-      if (!status[2]) board.fail("MBIST did not report done");
-      if (status[3]) board.fail("MBIST start refused with every port disabled and idle");
-      if (status[4]) board.fail("MBIST reports a failing macro");
-      if (status[1]) board.fail("MBIST still running after done");
-      ring_read(TOP, MBIST_CYCLES, march);
-      if (march_run == 0) $display("FIGURE march_cycles %0d", march);
-      if (march > 20000) board.fail($sformatf("march took %0d cycles, above 20000", march));
-      if (march != MARCH_CYCLES) board.fail($sformatf("march %0d took %0d cycles, expected %0d", march_run, march, MARCH_CYCLES));
-      update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
-      for (int port = 0; port < PORTS; port++) queue_read(port + 1, BIST_FAIL);
-      for (int port = 0; port < PORTS; port++) queue_read(port + 1, NODE_STATUS);
-      ring_flush();
-      for (int port = 0; port < PORTS; port++) begin
-        $display("mbist: port %0d BIST_FAIL %b", port, batch_results[port][5:0]);
-        for (int macro = 0; macro < 6; macro++)
-          if (batch_results[port][macro]) board.fail($sformatf("port %0d macro %0d fails march %0d", port, macro, march_run));
-        if (batch_results[PORTS + port] != 16'h0002)
-          board.fail($sformatf("disabled and drained port %0d STATUS %h, expected idle", port, batch_results[PORTS + port]));
-      end
-    end
+    no_fail = '{default: 6'd0};
+    for (int march_run = 0; march_run < 2; march_run++) run_march(march_run, no_fail);
 
     // traffic again
     foreach (masters[port]) masters[port].forbid_address = 1'b0;
@@ -955,6 +926,78 @@ module mcfe_tb;
     feeding = 1'b1;
     step(600);
     feeding = 1'b0;
+  endtask
+
+  // One march from a start over the ring: STATUS must report done, not
+  // refused, with the fail bit set exactly when some macro is expected to
+  // fail, in MARCH_CYCLES cycles; every port's BIST_FAIL must then read the
+  // flags expected of it, and every port must read idle.
+  task automatic run_march(input int march_run, input bit [5:0] expected_fail[PORTS]);
+    bit [15:0] status;
+    bit [15:0] march;
+    int polls;
+    bit any_fail;
+    any_fail = 1'b0;
+    foreach (expected_fail[port]) any_fail |= (expected_fail[port] != 6'd0);
+    update(TOP, 16'd3);
+    ring_read(TOP, TOP_STATUS, status);
+    polls = 0;
+    while (!status[2] && polls < 30) begin
+      update(TOP);
+      ring_read(TOP, TOP_STATUS, status);
+      polls++;
+    end
+    $display("mbist: STATUS %h after %0d polls", status, polls);
+    if (!status[2]) board.fail("MBIST did not report done");
+    if (status[3]) board.fail("MBIST start refused with every port disabled and idle");
+    if (status[4] && !any_fail) board.fail("MBIST reports a failing macro");
+    if (!status[4] && any_fail) board.fail("MBIST reports no failing macro where one is expected");
+    if (status[1]) board.fail("MBIST still running after done");
+    ring_read(TOP, MBIST_CYCLES, march);
+    if (march_run == 0) $display("FIGURE march_cycles %0d", march);
+    if (march > 20000) board.fail($sformatf("march took %0d cycles, above 20000", march));
+    if (march != MARCH_CYCLES) board.fail($sformatf("march %0d took %0d cycles, expected %0d", march_run, march, MARCH_CYCLES));
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    for (int port = 0; port < PORTS; port++) queue_read(port + 1, BIST_FAIL);
+    for (int port = 0; port < PORTS; port++) queue_read(port + 1, NODE_STATUS);
+    ring_flush();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("mbist: port %0d BIST_FAIL %b", port, batch_results[port][5:0]);
+      if (batch_results[port] != {10'd0, expected_fail[port]})
+        board.fail($sformatf("port %0d BIST_FAIL %b after march %0d, expected %b", port, batch_results[port][5:0],
+                             march_run, expected_fail[port]));
+      if (batch_results[PORTS + port] != 16'h0002)
+        board.fail($sformatf("disabled and drained port %0d STATUS %h, expected idle", port, batch_results[PORTS + port]));
+    end
+  endtask
+
+  // MBIST WITH A DEFECTIVE MACRO
+  // Not a sign-off run: tools/mbist_defect builds the bench with macro models
+  // that hold one stuck-at cell (tests/cases/mbist_defect), named by
+  // +defect=, and gives the partition and macro that hold it as
+  // +defect_port= and +defect_macro= (0 queue, 1 and 2 write data low and
+  // high, 3 write strobes, 4 and 5 read data low and high). Two marches
+  // must each report the fail and set that macro's flag alone.
+  task automatic test_mbist_defect();
+    int defect_port;
+    int defect_macro;
+    bit [5:0] expected_fail[PORTS];
+    if (!$value$plusargs("defect_port=%d", defect_port) || !$value$plusargs("defect_macro=%d", defect_macro)
+        || defect_port < 0 || defect_port >= PORTS || defect_macro < 0 || defect_macro > 5) begin
+      board.fail("mbist_defect needs +defect_port=0..7 and +defect_macro=0..5");
+      return;
+    end
+    expected_fail = '{default: 6'd0};
+    expected_fail[defect_port][defect_macro] = 1'b1;
+    $display("mbist: defect expected in port %0d macro %0d", defect_port, defect_macro);
+    ring_write(TOP, PORT_ENABLE, 16'h0000);
+    update(TOP);
+    foreach (masters[port]) masters[port].forbid_address = 1'b1;
+    wait_port_status(16'h00ff, 16'hffff, "ports disabled and drained");
+    for (int march_run = 0; march_run < 2; march_run++) run_march(march_run, expected_fail);
+    foreach (masters[port]) masters[port].forbid_address = 1'b0;
+    ring_write(TOP, PORT_ENABLE, 16'h00ff);
+    update(TOP);
   endtask
 
   // IDLE
@@ -2086,6 +2129,7 @@ module mcfe_tb;
     consecutive_grants();
 
     credit_share();
+    credit_rate();
 
     // slot table reservation
     begin
@@ -2181,6 +2225,65 @@ module mcfe_tb;
     end
     feeding = 1'b0;
     wait_quiet(4000, "credit case");
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, CREDIT_PERIOD, 16'd32);
+      queue_write(port + 1, CREDIT_MAX, 16'd8);
+    end
+    ring_flush();
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+  endtask
+
+  // CREDIT RATE
+  // Port 0's bucket gains one token every CREDIT_PERIOD cycles up to
+  // CREDIT_MAX and loses one at every grant of the port (interface note,
+  // Arbitration). With every port saturated and no other port holding more
+  // than one token, each gain is spent on a credited grant at the next
+  // boundary, and the other grants go round-robin, whose pointer moves past
+  // port 0 after each of its credited grants. So over W cycles port 0 takes
+  // at least W / CREDIT_PERIOD - 1 grants and at most CREDIT_MAX +
+  // W / CREDIT_PERIOD + 1 credited grants plus one round-robin grant in
+  // every eight, plus one.
+  task automatic credit_rate();
+    localparam int PERIOD = 32;
+    localparam int DEPTH = 4;
+    localparam int WINDOW = 2048;
+    int base[PORTS];
+    int total;
+    int gains;
+    int lower;
+    int upper;
+    string counts;
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, CREDIT_PERIOD, (port == 0) ? 16'(PERIOD) : 16'd4095);
+      queue_write(port + 1, CREDIT_MAX, (port == 0) ? 16'(DEPTH) : 16'd1);
+    end
+    ring_flush();
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    feed_ports = 8'hff;
+    feed_write_percent = 0;
+    feed_depth = 6;
+    feeding = 1'b1;
+    step(200);
+    foreach (base[port]) base[port] = board.commands[port];
+    step(WINDOW);
+    total = 0;
+    foreach (base[port]) begin
+      base[port] = board.commands[port] - base[port];
+      total += base[port];
+    end
+    counts = "";
+    foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+    gains = WINDOW / PERIOD;
+    lower = gains - 1;
+    upper = DEPTH + gains + 1 + total / 8 + 1;
+    $display("qos: grants of ports 0 to 7 over %0d cycles, port 0 gaining a token every %0d cycles up to %0d:%s (port 0 bounds %0d to %0d)",
+             WINDOW, PERIOD, DEPTH, counts, lower, upper);
+    if (total * 100 < (WINDOW / 4) * 95)
+      board.fail($sformatf("credit rate case: %0d grants in %0d cycles, the channel was not saturated", total, WINDOW));
+    if (base[0] < lower || base[0] > upper)
+      board.fail($sformatf("port 0 gaining %0d tokens got %0d of %0d grants, expected %0d to %0d", gains, base[0], total, lower, upper));
+    feeding = 1'b0;
+    wait_quiet(4000, "credit rate case");
     for (int port = 0; port < PORTS; port++) begin
       queue_write(port + 1, CREDIT_PERIOD, 16'd32);
       queue_write(port + 1, CREDIT_MAX, 16'd8);
@@ -2712,6 +2815,7 @@ module mcfe_tb;
       "workload": test_workload();
       "latency": test_latency();
       "mbist": test_mbist();
+      "mbist_defect": test_mbist_defect();
       "idle": begin
         test_idle_poll();
         test_idle();

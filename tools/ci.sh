@@ -7,12 +7,16 @@ source tools/steps.sh
 # FUNCTION, AND THE FLOW TO GLOBAL PLACEMENT, SIDE BY SIDE
 # The bench and mutant runs of each level and the partition's placement
 # share no files, so they start together. Each function run keeps its
-# report folder apart, since a run empties its folder first.
+# report folder apart, since a run empties its folder first. The MBIST
+# defect runs build the bench twice more, with defective macro models, on the
+# RTL and on the collar without its buffer compare.
 step_start port_function signoff run signoff/mcfe_port.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_port_function
 step_start top_function signoff run signoff/mcfe_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
 step_start port_place make place-port abstract-port
 step_start top_synth make synth-top
-step_join port_function top_function port_place top_synth
+step_start mbist_defect make mbist-defect
+step_start mbist_defect_fails make mbist-defect-fails
+step_join port_function top_function port_place top_synth mbist_defect mbist_defect_fails
 
 # CONSTRAINTS BEFORE ROUTING
 step macro_liberty make lib
