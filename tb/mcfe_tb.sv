@@ -973,8 +973,7 @@ module mcfe_tb;
 
   // MBIST WITH A DEFECTIVE MACRO
   // Not a sign-off run: tools/mbist_defect builds the bench with macro models
-  // that hold one stuck-at cell (tests/cases/mbist_defect), named by
-  // +defect=, and gives the partition and macro that hold it as
+  // that hold one stuck-at cell, named by +defect=, and gives the partition and macro that hold it as
   // +defect_port= and +defect_macro= (0 queue, 1 and 2 write data low and
   // high, 3 write strobes, 4 and 5 read data low and high). Two marches
   // must each report the fail and set that macro's flag alone.
@@ -2136,20 +2135,7 @@ module mcfe_tb;
       for (int slot = 0; slot < 64; slot++) if (slot % 4 < 2) queue_write(TOP, SLOT + 8'(slot), 16'h000f);
       ring_flush();
       update(TOP);
-      feed_ports = 8'hff;
-      feed_write_percent = 30;
-      feed_depth = 6;
-      feeding = 1'b1;
-      step(400);
-      foreach (base[port]) base[port] = board.commands[port];
-      step(1600);
-      total = 0;
-      foreach (base[port]) begin
-        base[port] = board.commands[port] - base[port];
-        total += base[port];
-      end
-      counts = "";
-      foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+      count_grants(30, 400, 1600, base, total, counts);
       $display("qos: grants of ports 0 to 7 with port 7 reserved in two of every four slots:%s", counts);
       if (base[7] * 100 < total * 45) board.fail($sformatf("port 7 got %0d of %0d grants with half the slots", base[7], total));
       for (int port = 0; port < 7; port++)
@@ -2191,31 +2177,58 @@ module mcfe_tb;
       board.fail($sformatf("eight reads of one port alone took %0d cycles, expected one every 4", last_issue - first_issue));
   endtask
 
+  // GRANT COUNTS
+  // Every port's CREDIT_PERIOD and CREDIT_MAX, then an update of every node.
+  task automatic set_credits(input bit [15:0] period[PORTS], input bit [15:0] depth[PORTS]);
+    for (int port = 0; port < PORTS; port++) begin
+      queue_write(port + 1, CREDIT_PERIOD, period[port]);
+      queue_write(port + 1, CREDIT_MAX, depth[port]);
+    end
+    ring_flush();
+    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+  endtask
+
+  task automatic default_credits();
+    bit [15:0] period[PORTS];
+    bit [15:0] depth[PORTS];
+    period = '{default: 16'd32};
+    depth = '{default: 16'd8};
+    set_credits(period, depth);
+  endtask
+
+  // Feeds bursts on every port, settle cycles for the queues to fill, then
+  // counts each port's commands over window cycles; the feed goes on.
+  task automatic count_grants(input int write_percent, input int settle, input int window,
+                              output int grants[PORTS], output int total, output string counts);
+    feed_ports = 8'hff;
+    feed_write_percent = write_percent;
+    feed_depth = 6;
+    feeding = 1'b1;
+    step(settle);
+    foreach (grants[port]) grants[port] = board.commands[port];
+    step(window);
+    total = 0;
+    foreach (grants[port]) begin
+      grants[port] = board.commands[port] - grants[port];
+      total += grants[port];
+    end
+    counts = "";
+    foreach (grants[port]) counts = {counts, $sformatf(" %0d", grants[port])};
+  endtask
+
   // CREDIT SHARE
   task automatic credit_share();
+    bit [15:0] period[PORTS];
+    bit [15:0] depth[PORTS];
     int base[PORTS];
     int total;
     string counts;
     for (int port = 0; port < PORTS; port++) begin
-      queue_write(port + 1, CREDIT_PERIOD, (port % 4 == 0) ? 16'd4 : 16'd4095);
-      queue_write(port + 1, CREDIT_MAX, (port % 4 == 0) ? 16'd15 : 16'd1);
+      period[port] = (port % 4 == 0) ? 16'd4 : 16'd4095;
+      depth[port] = (port % 4 == 0) ? 16'd15 : 16'd1;
     end
-    ring_flush();
-    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
-    feed_ports = 8'hff;
-    feed_write_percent = 0;
-    feed_depth = 6;
-    feeding = 1'b1;
-    step(200);
-    foreach (base[port]) base[port] = board.commands[port];
-    step(800);
-    total = 0;
-    foreach (base[port]) begin
-      base[port] = board.commands[port] - base[port];
-      total += base[port];
-    end
-    counts = "";
-    foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+    set_credits(period, depth);
+    count_grants(0, 200, 800, base, total, counts);
     $display("qos: grants of ports 0 to 7 with credit for ports 0 and 4 only:%s", counts);
     for (int port = 0; port < PORTS; port++) begin
       if (port % 4 == 0 && base[port] * 100 < total * 40)
@@ -2225,12 +2238,7 @@ module mcfe_tb;
     end
     feeding = 1'b0;
     wait_quiet(4000, "credit case");
-    for (int port = 0; port < PORTS; port++) begin
-      queue_write(port + 1, CREDIT_PERIOD, 16'd32);
-      queue_write(port + 1, CREDIT_MAX, 16'd8);
-    end
-    ring_flush();
-    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    default_credits();
   endtask
 
   // CREDIT RATE
@@ -2247,32 +2255,20 @@ module mcfe_tb;
     localparam int PERIOD = 32;
     localparam int DEPTH = 4;
     localparam int WINDOW = 2048;
+    bit [15:0] period[PORTS];
+    bit [15:0] depth[PORTS];
     int base[PORTS];
     int total;
     int gains;
     int lower;
     int upper;
     string counts;
-    for (int port = 0; port < PORTS; port++) begin
-      queue_write(port + 1, CREDIT_PERIOD, (port == 0) ? 16'(PERIOD) : 16'd4095);
-      queue_write(port + 1, CREDIT_MAX, (port == 0) ? 16'(DEPTH) : 16'd1);
-    end
-    ring_flush();
-    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
-    feed_ports = 8'hff;
-    feed_write_percent = 0;
-    feed_depth = 6;
-    feeding = 1'b1;
-    step(200);
-    foreach (base[port]) base[port] = board.commands[port];
-    step(WINDOW);
-    total = 0;
-    foreach (base[port]) begin
-      base[port] = board.commands[port] - base[port];
-      total += base[port];
-    end
-    counts = "";
-    foreach (base[port]) counts = {counts, $sformatf(" %0d", base[port])};
+    period = '{default: 16'd4095};
+    depth = '{default: 16'd1};
+    period[0] = 16'(PERIOD);
+    depth[0] = 16'(DEPTH);
+    set_credits(period, depth);
+    count_grants(0, 200, WINDOW, base, total, counts);
     gains = WINDOW / PERIOD;
     lower = gains - 1;
     upper = DEPTH + gains + 1 + total / 8 + 1;
@@ -2284,12 +2280,7 @@ module mcfe_tb;
       board.fail($sformatf("port 0 gaining %0d tokens got %0d of %0d grants, expected %0d to %0d", gains, base[0], total, lower, upper));
     feeding = 1'b0;
     wait_quiet(4000, "credit rate case");
-    for (int port = 0; port < PORTS; port++) begin
-      queue_write(port + 1, CREDIT_PERIOD, 16'd32);
-      queue_write(port + 1, CREDIT_MAX, 16'd8);
-    end
-    ring_flush();
-    update_nodes('{1, 2, 3, 4, 5, 6, 7, 8});
+    default_credits();
   endtask
 
   // A stream of row hits of ID 1 is picked ahead of an older read of ID 2 to a closed row.

@@ -8,9 +8,9 @@
 #                                    ("# fails: 1 2 ...") must fail, the
 #                                    others pass
 #
-# The bench (tb/) is built with Verilator as sign-off builds it, but with the
-# macro models of tests/cases/mbist_defect, which hold one stuck-at cell in
-# the instance that +defect names. Each run of tools/mbist_defect/runs.txt
+# The bench (tb/) is built with Verilator as sign-off builds it, but with
+# macro models written from the project's by defect_model.py, which hold one
+# stuck-at cell in the instance that +defect names. Each run of tools/mbist_defect/runs.txt
 # runs the bench's mbist_defect case, which expects the march to report the
 # fail and set that macro's flag alone. Exit 0 only when every run ends as
 # expected; a build or run that cannot finish fails.
@@ -50,13 +50,19 @@ if [ -n "$bad_case" ]; then
 fi
 
 # BUILD
+mkdir -p "$out/models"
+for macro in fakeregfile_128x64 fakeregfile_64x64; do
+  if ! python3 "$tools/defect_model.py" "$src/rtl/models/$macro.sv" "$out/models/$macro.sv"; then
+    echo "mbist-defect: FAIL: no defect model of $macro"
+    exit 1
+  fi
+done
 echo "mbist-defect: building the bench from $src"
 (cd "$src" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$out/obj" --cc --main --exe --prefix Vbench \
   --top-module mcfe_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
   --output-split-cfuncs 1000 -Imodel -Itb -Irtl/common -Irtl/port -Irtl/top \
-  "$tools/icg.sv" "$root/tests/cases/mbist_defect/fakeregfile_128x64.sv" \
-  "$root/tests/cases/mbist_defect/fakeregfile_64x64.sv" rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv \
+  "$tools/icg.sv" "$out/models/fakeregfile_128x64.sv" "$out/models/fakeregfile_64x64.sv" rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv \
   model/mcfe_model_pkg.sv tb/mcfe_axi_master.sv tb/mcfe_dram_model.sv tb/mcfe_ring_driver.sv \
   tb/mcfe_tb.sv) > "$out/verilate.log" 2>&1 \
   && python3 "$tools/slow_classes.py" "$out/obj/Vbench_classes.mk" 4000000 \
