@@ -157,6 +157,9 @@ Runs 28 to 30 were built at commit 20ba1b6, each in a fresh clone whose
 build folder held copies of earlier runs' stages; a stage whose inputs had
 not changed was found up to date (record 18).
 
+Record 20 (``20_bench_credit_and_mbist_defects.rst``) holds bench runs
+only, at commits 8eddfcf and 0f43d54, and no layout run.
+
 Runs 31 and 32 were built by ``make signoff`` in a fresh clone of commit
 1512b5e, whose flow inputs are those of 20ba1b6, into an empty build folder
 on a machine started afresh, whose earlier build folders were gone (the
